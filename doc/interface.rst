@@ -166,8 +166,8 @@ Offers
 Offers are driven from registers and change only at a rising edge of
 ``clk``. Vector and predicate offer valid bits are thermometer coded: offer
 ``n`` is valid only if every lower offer is valid. An offered register is
-allocated: it is neither free nor offered twice, and it stays offered until
-a group takes it. The ``n``-th present destination of a class, counting
+held by the unit: it is not in the free vector and is not offered twice, and
+it stays offered until a group takes it. The ``n``-th present destination of a class, counting
 from destination 0, takes offer ``n`` of that class, so a group with vector
 destinations 1, 2 and 4 present takes vector offers 0, 1 and 2. The
 configuration destination takes the configuration offer and a checkpoint
@@ -185,7 +185,8 @@ Acceptance
 
 A group is accepted in a cycle in which ``rn_valid`` is high and
 ``rn_ready[rn_thread]`` is high. ``rn_ready[t]`` is low during reset and
-while thread ``t`` is in recovery. Otherwise, when ``rn_valid`` is high and
+while thread ``t`` is in recovery. Outside these, and with no group of
+``t`` presented, ``rn_ready[t]`` is high. When ``rn_valid`` is high and
 ``rn_thread`` is ``t``, ``rn_ready[t]`` is high only if the valid offers of
 that cycle cover the group: at least as many valid vector and predicate
 offers as present destinations of each class, a valid configuration offer
@@ -527,8 +528,8 @@ Same-cycle outcomes
    * - Requests that meet
      - Outcome
    * - A register released by the ROB and offered in the same cycle
-     - Cannot happen for a legal release: an offered register is allocated,
-       so the release is dropped and flagged.
+     - Cannot happen for a legal release: an offered register is held by
+       the unit, so the release is dropped and flagged.
    * - A slot resolved correctly in the cycle in which it would be released
      - The resolution is registered first; the slot can be released from the
        next cycle on.

@@ -1,0 +1,264 @@
+Jawor-VCR design review
+=======================
+
+The plan of Jawor-VCR was reviewed against the requirements by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Each row below gives a failing
+case that was found, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it. Every test and run
+named here is listed in the verification plan of the *Jawor-VCR
+specification*. Rows R1 to R10 and m1 to m15 come from the first review of
+the plan, and rows S1 to S4 from a second review of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - Thread 0 takes slots 0, 1 and 2, and slot 2 mispredicts. The walk
+       merged the accumulator and then row 2, which last held a thread 1
+       epoch, so a register still mapped by thread 1 was freed and granted
+       twice.
+     - serious
+     - The walk merges the accumulator, then the rows from the
+       second-youngest live checkpoint down to b, and only the accumulator
+       when b is the youngest.
+     - ``test=recovery``, a mispredict on the youngest checkpoint whose slot
+       last held the other thread's epoch
+     - not run
+   * - R2
+     - The mispredicted slot b is its thread's oldest and counts as
+       resolved, so it was released in the next cycle and taken by thread
+       1, whose epoch row the walk then merged.
+     - serious
+     - No checkpoint of a thread in recovery is released. Slot b is marked
+       resolved when the walk ends, and younger slots are released only
+       after their rows are read.
+     - ``test=recovery``, a mispredict on the oldest checkpoint while the
+       other thread takes a checkpoint every cycle
+     - not run
+   * - R3
+     - With one recovery at a time, a mispredict of the other thread
+       during a 25-cycle walk reached rename after about 30 cycles (138 at
+       a full pool), breaking the six-cycle bound.
+     - serious
+     - ``br_ready`` is high outside reset, every restore starts at once,
+       each thread has its own walk state on the shared merge input, and
+       an older mispredict extends its thread's walk.
+     - ``test=workload`` (``restore_cycles`` at most 6, mispredicts on both
+       threads during walks), ``test=recovery``
+     - not run
+   * - R4
+     - With only 8 spare configuration registers, a configuration
+       destination in every group ran at 0.18 groups a cycle, and
+       ``rn_ready`` that needed every offer stopped vector-only groups too.
+     - serious
+     - A valid bit per offer, ``rn_ready`` held back only for the group
+       that the offers do not cover, and a workload with a configuration
+       destination in one group of eight.
+     - ``test=workload`` (``rename_groups_per_cycle`` at least 0.95),
+       ``test=exhaust``
+     - not run
+   * - R5
+     - After reset each bank staged its lowest free register, which stayed
+       free until granted, so the bank staged it again and p64 was granted
+       twice.
+     - serious
+     - A register leaves the free vector when it is staged.
+     - Every run's check of each offer against the model's free set,
+       ``test=exhaust``
+     - not run
+   * - R6
+     - Thread 0's only checkpoint, slot 5, is released and taken by thread
+       1. Thread 0's next checkpoint wrote its epoch into row 5, and a
+       later mispredict of thread 1 at slot 5 freed thread 0's registers.
+     - serious
+     - The epoch is written only while the previous checkpoint is live and
+       not released in that cycle, and the accumulator is cleared with the
+       thread's last live checkpoint.
+     - ``test=recovery``, that sequence
+     - not run
+   * - R7
+     - Thread 0 takes every slot or every spare configuration register
+       behind a long miss, and thread 1 stalls. If thread 0 waits on
+       thread 1, the core deadlocks.
+     - serious
+     - Per-thread slot and configuration offer valid bits, with 8 slots and
+       2 configuration registers reserved for the other thread.
+     - ``test=exhaust``, one thread flooding while the other keeps renaming
+     - not run
+   * - R8
+     - The macro's Liberty charges 1.345 pJ on each edge of both clocks,
+       4.8 mW per ungated macro, and sign-off adds 2.5 mW per SRAM, so the
+       planned 30 mW of macro power was about 90 mW.
+     - serious
+     - Each macro clock is gated by its own enable, and the grid is sized
+       for about 5 mW a macro.
+     - Sign-off power and IR checks at the first full pass, with the macro
+       share reported
+     - not run
+   * - R9
+     - Hanging the macro clocks on the built tree put 50 fF on one leaf
+       (94 to 150 ps of slew against 60) and clocked the macros 34 ps late,
+       turning their 50 ps hold into about -36 ps on 960 inputs.
+     - serious
+     - The gated macro clocks are tree sinks from the start, balanced to
+       arrive 20 to 30 ps before the flops that feed them.
+     - Clock tree report of macro clock arrivals, sign-off hold at FF at
+       the macro inputs
+     - not run
+   * - R10
+     - The capacitance rise slows a full-cycle path by about 40 ps against
+       25 planned, and port skew and SLVT were planned at their limits.
+     - serious
+     - Setup met also at M1 to M7 capacitance +12%, port skew at most 20
+       ps, SLVT under 30%, banned classes under 8% of instances.
+     - The project's own timing report at +12% capacitance on every layout
+       that closes, and its SLVT, banned-class and port skew scripts
+     - not run
+   * - m1
+     - A checkpoint taken while its predecessor is released could share a
+       row being freed.
+     - minor
+     - It writes all six slices.
+     - ``test=recovery``
+     - not run
+   * - m2
+     - The wrong-path boundary took in older groups, and ``rn_ready``
+       could fall a cycle late.
+     - minor
+     - Groups after b's group up to the mispredict cycle are wrong path,
+       and ``rn_ready[t]`` falls in the next cycle from the registered
+       ``br_thread``.
+     - ``test=recovery``
+     - not run
+   * - m3
+     - At ``POOL`` = 128 a slot could be offered with no free map row.
+     - minor
+     - The slot offer needs a free row in every map macro.
+     - ``test=exhaust``
+     - not run
+   * - m4
+     - Banks by the high id bits left two banks empty after reset.
+     - minor
+     - Banks by the low three bits, 24 free registers each after reset.
+     - ``test=exhaust``
+     - not run
+   * - m5
+     - An epoch write in the mispredict cycle and the walk's first read
+       could meet on one row.
+     - minor
+     - The write lands first.
+     - ``test=recovery``
+     - not run
+   * - m6
+     - Stale, early, foreign or out-of-range resolutions had no outcome.
+     - minor
+     - Dropped and flagged, the first broken rule in a fixed order. Slot
+       reuse rests on the branch unit.
+     - ``test=errors``
+     - not run
+   * - m7
+     - A double release within one group, in consecutive cycles or of a
+       staged register passed the check.
+     - minor
+     - All are dropped and flagged.
+     - ``test=errors``
+     - not run
+   * - m8
+     - Counters in the ``aclk`` domain could not count every core cycle.
+     - minor
+     - Counters and errors live in ``clk``, and a set wins over a clear.
+     - ``test=axi``, ``test=reset_axi``, ``test=errors``
+     - not run
+   * - m9
+     - Clock gates could hold back a synchronous reset.
+     - minor
+     - A domain's reset forces its gates open.
+     - ``test=reset_core``, ``test=reset_min``, the four-state run
+     - not run
+   * - m10
+     - Restores, walks and releases needed four pointer table reads a
+       cycle.
+     - minor
+     - Per-slot row bits, one read port for restores and walks and one for
+       releases, one release a cycle.
+     - ``test=recovery``, ``test=random``
+     - not run
+   * - m11
+     - The timing budget left out the 5% derate.
+     - minor
+     - Derated figures are given for every budget.
+     - Sign-off timing checks (derates, port budgets, slack)
+     - not run
+   * - m12
+     - Flops were undercounted, so the scan chains did not fit.
+     - minor
+     - Flops counted by unit (about 13,900), and 40 chains of at most 400
+       flops.
+     - First synthesis count, the scan shift simulation, the floorplan and
+       scan check
+     - not run
+   * - m13
+     - The ``POOL`` range moves only 5,000 to 6,000 cells, so it cannot
+       correct a first count far from 50,000.
+     - minor
+     - Such a count corrects the planned size instead.
+     - First synthesis count
+     - not run
+   * - m14
+     - Spare cells conflict with every cell serving the function.
+     - minor
+     - None in the frozen design. The ECO uses the room left in the rows.
+     - ECO sign-off with its frozen check
+     - not run
+   * - m15
+     - The 4:1 ratio was given for the core.
+     - minor
+     - It is the die's.
+     - The floorplan and scan check
+     - not run
+   * - S1
+     - Offers may reach rename 666 ps into the cycle and its request is due
+       at 445 ps, so rename decides from the previous cycle's offers. With
+       three dry banks, six offers taken in cycle N and five valid in N+1,
+       rename still sends six destinations, and the sixth gets an invalid
+       id.
+     - serious
+     - A group is accepted only when the valid offers of that cycle cover
+       it, with a 188 ps path from the ``rn_`` inputs to ``rn_ready``.
+     - ``test=exhaust``, every run's acceptance check
+     - not run
+   * - S2
+     - A wrong-path group waiting at the rename port when ``rn_ready``
+       falls could be accepted after the recovery onto the restored map.
+     - serious
+     - The link holds no group that was not accepted. Rename may present it
+       again, replace or withdraw it, and discards its thread's waiting
+       groups on a mispredict.
+     - ``test=recovery``
+     - not run
+   * - S3
+     - Strict alternation of releases halves a single active thread's
+       checkpoint rate once it holds ``POOL`` - 8 live checkpoints.
+     - serious
+     - The threads alternate only when both are releasable.
+     - ``test=single_thread``
+     - not run
+   * - S4
+     - Candidates and offers counted as allocated made the double-release
+       check contradict itself, so a second release of an offered register
+       was accepted and set it free while offered.
+     - serious
+     - A release of a register held as a candidate or offer is dropped and
+       flagged. The ``FREE`` counts include candidates and offers, which
+       the ports cannot otherwise check.
+     - ``test=errors``
+     - not run

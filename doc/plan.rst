@@ -1,0 +1,882 @@
+Jawor-VCR specification
+=======================
+
+Jawor-VCR is the vector checkpoint and rename-recovery unit of one core of
+the wide-vector server processor. It keeps the speculative register maps of
+the core's two threads, takes a checkpoint of a thread's maps at a branch,
+and restores a thread's whole map after a mispredict. It also owns the free
+lists of the vector, predicate and configuration physical registers, grants
+registers to rename and takes the releases of the reorder buffer (ROB).
+
+The block is implemented flat in ASAP7 as one level, ``vcr``, at 900 MHz
+with about 50,000 cells and twelve ``fakeregfile_128x64`` macros (128 words
+of 64 bits, one read and one write port). Because a flat layout of that size
+runs in minutes, the block has no hardened partition, and flat timing is the
+block's own timing. Ports, registers and cycle-by-cycle behaviour at the
+ports are specified in the *Jawor-VCR interface* document, which this
+specification does not repeat.
+
+Register classes and maps
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Architectural per thread
+     - Physical
+     - Id bits
+     - Map bits per thread
+     - Spare after reset
+   * - Vector
+     - 32
+     - 256
+     - 8
+     - 32 x 8 = 256
+     - 256 - 64 = 192
+   * - Predicate
+     - 16
+     - 96
+     - 7
+     - 16 x 7 = 112
+     - 96 - 32 = 64
+   * - Configuration
+     - 4
+     - 16
+     - 4
+     - 4 x 4 = 16
+     - 16 - 8 = 8
+
+A thread's map is therefore 256 + 112 + 16 = 384 bits, and the free list and
+every epoch bitmap hold one bit per physical register, 256 + 96 + 16 = 368
+bits. The six epoch macros hold an epoch in 6 x 64 = 384 bits, of which 16
+are unused. A map row or slot number is 7 bits, for 128 rows or slots. The
+map is cut into six 64-bit slices, one per map macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Contents
+     - Bits
+   * - V0 to V3
+     - Vector registers 8k to 8k+7 (slice Vk)
+     - 8 x 8 = 64
+   * - PC0
+     - Predicate registers 0 to 7, configuration registers 0 and 1
+     - 8 x 7 + 2 x 4 = 64
+   * - PC1
+     - Predicate registers 8 to 15, configuration registers 2 and 3
+     - 8 x 7 + 2 x 4 = 64
+
+The reset values of the maps are given in the *Jawor-VCR interface*
+document, section Reset values of the maps. They place the architectural
+registers of both threads in the low ids, whose low three bits take every
+value equally often.
+
+Operation
+---------
+
+Rename
+~~~~~~
+
+One rename group of one thread is accepted per cycle. It carries up to six
+vector, two predicate and one configuration destination and may ask for a
+checkpoint after the group. The unit offers six vector, two predicate and
+one configuration register and one checkpoint slot from registers, each with
+its own valid bit. The configuration and slot offers are valid per thread.
+An accepted group updates the thread's shadow map in flops, in destination
+order, and sets the dirty bit of every slice that it changes.
+
+The unit, and not rename, checks that the valid offers cover a group. Offers
+leave their registers at the clock edge and, with an output budget of 445
+ps, reach rename as late as 1111 - 445 = 666 ps into the cycle, while
+rename's request is due at the block's pins 445 ps into the cycle. Rename would
+therefore decide from the previous cycle's offers, and a bank that ran dry
+in between would give a destination an invalid id. ``rn_ready`` for the
+presented thread is instead qualified by coverage in the same cycle
+(*Jawor-VCR interface*, section Acceptance). The check compares the count of
+present destinations of each class with the thermometer-coded offer valid
+bits, and adds one port-to-port path of 1111 - 445 - 445 - 33 = 188 ps, or
+about 179 ps after the 5% derate. Its logic is placed beside the ``rn_``
+pins.
+
+The link does not hold a group that was not accepted. Rename may present it
+again, present another group of either thread, or withdraw it, and after a
+mispredict of thread t it discards every group of t that it has not seen
+accepted. A group of t that waited while ``rn_ready[t]`` was low could
+otherwise be accepted after the recovery onto the restored map, although it
+lies on the wrong path.
+
+Reserve
+~~~~~~~
+
+Each thread holds at most ``POOL`` - 8 live checkpoints and at most 6 of the
+8 spare configuration registers, so that one thread cannot starve the other
+of slots or configuration registers. The per-thread counts follow grants,
+ROB releases, which carry the thread, and walks.
+
+Free list
+~~~~~~~~~
+
+The free list is a 368-bit vector. The vector list is split into eight banks
+by the low three bits of the register id, and every bank starts with 24 free
+registers. Each bank stages one candidate, which leaves the free vector when
+it is staged. The six vector offers are refilled each cycle from the offers
+that remain and the eight candidates by a compaction network. With eight
+banks for six grants a cycle, two spare banks keep six grants a cycle while
+one bank runs dry. The predicate and configuration lists are smaller and
+work alike, with two and one offers.
+
+Because the request arrives 445 ps into the cycle, the next offers are
+computed from registered state for every possible number of consumed offers
+(seven cases for the vector class), and the accepted group only selects
+among them. The next free vector is the old one with this cycle's staged
+registers cleared, with last cycle's ROB releases set and with one merged
+epoch bitmap set. This next state depends on the old state through the bank
+pick and forms a one-cycle recurrence (see Pipeline).
+
+Checkpoints
+~~~~~~~~~~~
+
+The pool has ``POOL`` slots, 128 planned and 96 to 128 accepted, shared by
+both threads. Each thread's live checkpoints are kept in age order. A
+checkpoint records, for each of the six map macros, the row that holds its
+copy of that slice. A slice that the thread has renamed since its previous
+live checkpoint is written to a new row, and the other slices point to the
+previous checkpoint's row. A thread with no live checkpoint, or whose
+youngest checkpoint is released in the same cycle, writes all six slices.
+
+Map rows come from a 128-row free vector per macro. Rows therefore belong to
+runs of checkpoints and not to slots. The slot offer is valid only while
+every map macro has a free row. Each slot also keeps six bits that mark the
+rows it wrote and six that mark the rows its younger neighbour shares. A
+release then frees the released slot's unshared rows from that slot's
+pointers alone. The pointer table has two read ports, one for restores and
+walks, in which a restore goes first, and one for releases.
+
+Epochs
+~~~~~~
+
+The epoch of a checkpoint is the set of registers granted to its thread
+after the checkpoint and before the thread's next checkpoint. The open epoch
+of each thread is held in a 368-bit accumulator. When the thread takes its
+next checkpoint, the accumulator, with this group's grants, is written into
+the epoch macros at the row of the previous checkpoint's slot and then
+cleared. The write happens only while that previous checkpoint is live and
+not released in the same cycle. When a thread's last live checkpoint is
+released, its accumulator is cleared, because no live checkpoint can roll
+those registers back.
+
+Resolution and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The branch unit reports a thread, a slot and whether the branch
+mispredicted, and ``br_ready`` is high whenever the ``clk`` domain is out of
+reset. A legal correct resolution marks the slot resolved. A resolution is
+checked against range, liveness, thread, earlier resolution and age, in that
+order, and the first rule that it breaks is flagged (*Jawor-VCR interface*,
+section Branch link). Exactly one flag per dropped resolution lets the
+testbench predict the error register. Reuse of a released slot cannot be
+told from a legal resolution, and that rule rests on the branch unit.
+
+A resolution is legal only from the fourth cycle after the group that took
+the checkpoint. The rule gives the checkpoint's pointers, map rows and
+predecessor's epoch row time to be written before a restore or walk reads
+them, and those pipelines need no bypass from the checkpoint writes.
+
+A thread is releasable when it is not in recovery and its oldest live
+checkpoint is resolved. One checkpoint is released per cycle, from the
+releasable thread, or from the threads in turn when both are releasable.
+Strict alternation would release a single active thread's checkpoints only
+every other cycle. Once that thread held ``POOL`` - 8 live checkpoints, it
+could then take only one checkpoint every two cycles. The released
+checkpoint's epoch is discarded, because no older checkpoint of the thread
+remains to roll back to.
+
+Recovery
+~~~~~~~~
+
+A legal mispredict on slot b of thread t restores the map that b recorded.
+Every group of t accepted after the group that took b, up to and including
+the cycle of the mispredict, is on the wrong path. ``rn_ready[t]`` falls in
+the next cycle, driven from the registered ``br_thread``. The map rows of b
+are read and delivered on the restore bus in the sixth cycle (see Pipeline),
+and the thread's shadow map is loaded from the same data with its dirty bits
+cleared. Every mispredict starts its restore at once, and the bound holds
+for both threads at any time.
+
+The wrong-path epochs are then merged into the free list youngest first, one
+bitmap per cycle. The accumulator goes first, then the epoch rows from the
+second-youngest live checkpoint down to b. The youngest checkpoint's epoch
+is still in the accumulator, and its row is not read because it holds an
+older epoch of whichever thread last used the slot. Each thread has its own
+walk state, and the walks share the one merge input in order of acceptance.
+The slots younger than b are released during the walk, after their rows have
+been read, and no other checkpoint of t is released while t is in recovery.
+Slot b stays live and youngest with an empty epoch and is marked resolved
+when the walk ends. A mispredict on an older slot of a thread that is still
+walking starts another restore and moves the walk's end down to the new
+slot. ``rn_ready[t]`` stays low until every restore of t has been delivered
+and its walk has ended, because a new checkpoint of t would overwrite the
+epoch row of b before the walk reads it.
+
+ROB releases
+~~~~~~~~~~~~
+
+The ROB returns up to six vector, two predicate and one configuration
+register of one thread per cycle. Releases are registered at the south edge,
+checked in the next cycle and set in the free list at its end. A release of
+a register that is free, offered, held as a bank candidate, released by the
+previous cycle's group or named twice in one group is dropped and flagged.
+Candidates and offers are treated as held by this check, because a release
+of one of them can only be an error and accepting it would free a register
+that is still offered.
+
+The free counts in the ``FREE`` register count candidates and offers as free
+(*Jawor-VCR interface*, section Control registers). The number of candidates
+depends on the bank state, which the testbench cannot see at the ports, and
+only a count that includes them can be checked against the reference model.
+
+Control
+~~~~~~~
+
+An AXI4-Lite slave in the ``aclk`` domain gives access to the
+identification, status,
+event counters and sticky error register. Every register that the core's
+operation can change lives in the ``clk`` domain. The counters then count
+every core cycle, and a reset of the AXI domain alone leaves them unchanged.
+An error that is set in the cycle of its clear stays set, to avoid losing an
+event to a clear.
+
+Units and placement
+-------------------
+
+One module per file. Wrappers isolate the macro, the clock gate and the
+reset synchronizer, and the RTL instantiates no other library cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Place
+   * - ``vcr``
+     - Top, port registers
+     - At the ports
+   * - ``vcr_rename_if``
+     - Request registers, offer registers, coverage check, ``rn_ready``
+     - North band, middle third
+   * - ``vcr_shadow_map``
+     - Two 384-bit maps, dirty bits, restore load
+     - North band
+   * - ``vcr_free_list``
+     - Free vectors, banks, offers, release checks, epoch merge, free counts
+     - Centre
+   * - ``vcr_ckpt_pool``
+     - Slots, age order, resolved bits, slot offer, release
+     - Centre
+   * - ``vcr_ptr_table``
+     - ``POOL`` x 6 x 7-bit pointers with a clock gate per row, per-slot row
+       bits, map row allocators
+     - Centre
+   * - ``vcr_map_store``
+     - Six map macros, write and read registers
+     - North band
+   * - ``vcr_epoch_store``
+     - Six epoch macros, two accumulators, walk read
+     - South band
+   * - ``vcr_recovery``
+     - Mispredict sequencing, restore pipeline, walk
+     - Centre
+   * - ``vcr_restore_if``
+     - Restore output registers
+     - North edge
+   * - ``vcr_csr``
+     - AXI4-Lite slave and registers
+     - West end
+   * - ``vcr_sram_1r1w_128x64``, ``vcr_clock_gate``, ``vcr_reset_sync``
+     - Wrappers
+     - With their users
+
+``POOL`` is the only sizing parameter.
+
+Pipeline
+--------
+
+Rename cycle
+~~~~~~~~~~~~
+
+A group arrives 445 ps into the cycle. Its coverage check drives
+``rn_ready`` within the 188 ps port-to-port budget, and its per-class counts
+select the next offers, which were prepared from registered state, within
+the 633 ps input budget. The shadow map, the dirty bits and the checkpoint
+writes follow from the registered group in the next cycles.
+
+Restore
+~~~~~~~
+
+Counting the cycle in which the mispredict is first valid at the branch port
+as the first, the restore takes six cycles, ports and the macro read
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Action
+   * - 1
+     - BR
+     - Mispredict valid at the branch port, captured by registers at the
+       south edge.
+   * - 2
+     - PT
+     - Pointer table read, six row addresses registered beside the map
+       macros.
+   * - 3
+     - RA
+     - Row addresses reach the macros and are sampled at the end of the
+       cycle.
+   * - 4
+     - RD
+     - Macro read (218 ps typical), data into read registers beside the
+       macros.
+   * - 5
+     - RB
+     - Read registers to the restore output registers at the north edge.
+   * - 6
+     - RS
+     - Restore bus valid at the rename port.
+
+The restore path has no loop and is split into stages freely. The PT stage
+is the widest fan-in of the block (a 128-to-1 selection of 42 bits), and the
+RB stage stays short because each map pair drives its own restore pins.
+
+Free-list recurrence
+~~~~~~~~~~~~~~~~~~~~
+
+The free vector of cycle N+1 depends on the bank picks made from the free
+vector of cycle N. This is a loop-carried dependence of distance one, and
+the unit must start a new iteration every cycle to grant six registers a
+cycle. The delay of such a loop divided by its distance bounds the
+initiation interval from below (Scheduling for Functional Pipelining and
+Loop Winding, section 3.2), so the loop, including the per-bank pick and the
+clearing of the staged registers, must fit in one cycle. A register between
+the pick and the update would either let a bank stage the same register
+twice or halve the grant rate. The loop is therefore kept within one cycle
+and placed compactly in the centre. The offer refill and the free counts lie
+outside the loop, and the counts are pipelined, which is why they may lag by
+up to three cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - Core clock
+     - 1.1111 ns (900 MHz) in ``func``, 10 ns in ``shift``
+   * - ``aclk``
+     - AXI4-Lite clock
+     - 2.2222 ns in ``func``, divided from the core clock outside the
+       block and rising with every other ``clk`` edge, 10 ns in ``shift``
+   * - ``rst_n``, ``aresetn``
+     - Active-low resets
+     - A two-flop synchronizer per domain, synchronous resets behind it
+   * - ``func``, ``shift``
+     - Modes
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+
+Both clocks come from the core's clock generator. ``aclk`` is an input, and
+the AXI ports are timed against it. The two clocks are timed as one
+synchronous family with no synchronizer between them. A signal from ``clk``
+to ``aclk`` is held for two core cycles, so that an ``aclk`` edge samples
+it, and a one-cycle event from ``aclk`` is taken once in ``clk``.
+
+The minimum reset lengths and the effect of each reset alone are given in
+the *Jawor-VCR interface* document, section Clocks and resets. ``rst_n``
+must be low for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
+``aclk`` cycles, also 8 ``clk`` cycles. A reset asserted at the port reaches
+the registers of its domain within three of its cycles, and its release
+reaches them equally late. The registers therefore see the reset for at
+least the port length less one cycle. For ``rst_n`` that is 7 core cycles,
+which spans three whole ``aclk`` cycles, enough for the AXI side to see the
+reset through a crossing held for two core cycles. For ``aresetn`` it is 3
+``aclk`` cycles, in which the core side sees the AXI reset in six core
+cycles and clears the request and response flags between the domains. A
+synchronous reset clears every pipeline valid bit in one cycle, and no
+pipeline sets a longer minimum. Each domain's reset forces its clock gates
+open to reach every gated flop.
+
+A reset of ``clk`` alone clears the maps, free lists, pool, recoveries,
+counters and errors, and holds the AXI ready outputs low, because no port
+may accept a transfer while the logic behind it is in reset. A transfer
+already accepted still gets its response, as AXI4-Lite requires. A reset of
+``aclk`` alone returns the slave to idle and leaves every ``clk`` register
+unchanged, and the control bus can be reset without disturbing the core.
+
+Scan replaces every flop with ``SDFHx1`` (inverting output), with no
+asynchronous set or reset anywhere. Chains hold at most 400 flops, clock
+domains are chained apart, and ``scan_en`` drives the test enable of every
+``ICGx1`` clock gate. No chain ends on the first stage of a synchronizer.
+
+Timing budget
+-------------
+
+Each budget is the time left inside the block at the slow corner, the period
+less the outside delay and the 33 ps setup uncertainty. The derated figure
+divides it by 1.05 for the 5% late derate. Figures through a macro use its
+typical-only view with the 10% derate and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Budget (ps)
+     - Derated (ps)
+   * - ``rn_`` input to register
+     - 445 in
+     - 1111 - 445 - 33 = 633
+     - 603
+   * - Register to ``rn_`` output
+     - 445 out
+     - 1111 - 445 - 33 = 633
+     - 603
+   * - ``rn_`` input to ``rn_ready``
+     - 445 in, 445 out
+     - 1111 - 445 - 445 - 33 = 188
+     - 179
+   * - Register to ``rs_`` output
+     - 555 out
+     - 1111 - 555 - 33 = 523
+     - 498
+   * - ``br_`` input to register
+     - 610 in
+     - 1111 - 610 - 33 = 468
+     - 446
+   * - Register to ``br_ready``
+     - 555 out (half period)
+     - 1111 - 555 - 33 = 523
+     - 498
+   * - ``rob_`` input or output
+     - 500
+     - 1111 - 500 - 33 = 578
+     - 550
+   * - ``s_axi_`` input or output, on ``aclk``
+     - 890
+     - 2222 - 890 - 33 = 1299
+     - 1237
+   * - Register to register, ``clk``
+     - none
+     - 1111 - 33 = 1078
+     - 1027
+   * - Macro read to read register (estimate)
+     - none
+     - 1078 - 218 x 1.1 = 838
+     - 798
+   * - Register to macro input (estimate)
+     - none
+     - 1078 - 50 setup - 30 early macro clock = 998
+     - 950
+   * - ``scan_`` input or output in ``shift``
+     - 4000
+     - 10000 - 4000 - 33 = 5967
+     - 5683
+
+The macro asks 50 ps of hold at every corner, and the hold uncertainty adds
+8 ps. A flop beside the macro gives about 35 to 45 ps of clock-to-output at
+FF, and the macro clock arrives 20 to 30 ps early (see Clock tree), which
+together cover the 58 ps. The free-list recurrence and the offer refill are
+the critical loops.
+
+Sizes
+-----
+
+Flops
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Flops
+   * - ``vcr_ptr_table``
+     - 128 x 6 x 7 pointers, 128 x 12 per-slot row bits, 6 x 128 row
+       allocators
+     - 5,376 + 1,536 + 768 = 7,680
+   * - ``vcr_ckpt_pool``
+     - 128 slots of about 14 bits (age link, live, thread, resolved, age)
+     - 1,800
+   * - ``vcr_shadow_map``
+     - 2 x 384
+     - 768
+   * - ``vcr_epoch_store``
+     - 2 x 368 accumulators
+     - 736
+   * - ``vcr_free_list``
+     - 368 free bits, 76 offer bits, bank candidates
+     - 480
+   * - ``vcr_map_store``, ``vcr_epoch_store``, ``vcr_restore_if``
+     - 384 write, 384 map read, 368 epoch read, 386 restore output
+     - 1,520
+   * - ``vcr``, ``vcr_rename_if``, ``vcr_recovery``, ``vcr_csr``
+     - Port registers, walk state, counters, AXI slave
+     - 900
+   * - Total
+     -
+     - 13,884
+
+About 13,900 flops are planned, about 100 of them on ``aclk``. The pointer
+table, the per-slot bits and the pool scale with ``POOL``, 68 flops a slot.
+
+Cells
+~~~~~
+
+The cell estimate below counts each flop as one scan cell and estimates the
+logic from the main structures. It is an estimate, and the first synthesis
+sets the real figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Main logic
+     - Cells (estimate)
+   * - ``vcr_ptr_table``
+     - Two 128-to-1 read selections of 54 bits, row allocators
+     - 15,800
+   * - ``vcr_free_list``
+     - Bank picks, compaction for seven cases, release checks, counts
+     - 9,500
+   * - ``vcr_ckpt_pool``
+     - Age order, slot offer, resolution checks
+     - 5,800
+   * - ``vcr_shadow_map``
+     - Write decode of nine destinations, restore load
+     - 4,300
+   * - ``vcr_epoch_store``
+     - Grant decode into the accumulators, walk merge
+     - 4,100
+   * - Other units
+     - Macro write and read registers, restore, rename, recovery, control
+     - 5,600
+   * - Buffers and clock tree
+     - Added by placement and the tree
+     - 5,000
+   * - Total
+     -
+     - about 50,000
+
+Changing ``POOL`` by one slot moves about 170 cells (68 flops with their
+share of the read selections and the pool logic). The accepted range of 96
+to 128 moves only about 5,400 cells. A first count far from 50,000 therefore
+corrects the planned size, not ``POOL``.
+
+First synthesis count
+~~~~~~~~~~~~~~~~~~~~~
+
+This subsection records the first synthesis at ``POOL`` = 128 and the
+``POOL`` setting that follows from it. The synthesis has not been run, and
+``POOL`` stays at 128 until it has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells at ``POOL`` = 128
+     - not run
+   * - Flops at ``POOL`` = 128
+     - not run
+   * - Cell area at ``POOL`` = 128
+     - not run
+   * - ``POOL`` setting
+     - 128 (planned)
+   * - Reason
+     - not run
+
+Core and die
+~~~~~~~~~~~~
+
+The core is sized for 52% utilization with the macros counted. The twelve
+macros take 12 x 8.36 x 33.6 = 3,371 um2. With the planned 8,000 um2 of
+cells, the core is (8,000 + 3,371) / 0.52 = 21,870 um2. The die is a 4:1
+rectangle with its long edges north and south and an even margin of 2.16 um
+(eight rows) around the core. A die of 306.6 um by 76.7 um then holds a core
+of about 302.3 um by 72.4 um (268 rows of 0.27 um).
+
+The 8,000 um2 is a low estimate. The 13,900 scan flops alone (``SDFHx1``, 1.35 um by 0.27 um) take
+13,900 x 0.3645 = 5,070 um2, which leaves 0.081 um2 for each of the other 36,000
+cells. At 0.1 um2 a logic cell the cells take about 8,700 um2 and the core
+about 23,200 um2. The outline is derived again from the first synthesis's cell area.
+
+Pins
+~~~~
+
+The pin counts follow from the port tables of the *Jawor-VCR interface*
+document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - In
+     - Out
+     - Pins
+   * - North
+     - ``rn_``, ``rs_``
+     - 52
+     - 87 + 386
+     - 525
+   * - South
+     - ``br_``, ``rob_``, ``clk``, ``rst_n``
+     - 10 + 77 + 2
+     - 1 + 1
+     - 91
+   * - West
+     - ``s_axi_``, ``aclk``, ``aresetn``
+     - 65 + 2
+     - 41
+     - 108
+   * - East
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 41
+     - 40
+     - 81
+   * - Total
+     -
+     - 249
+     - 556
+     - 805
+
+North and south pins are on M5 (0.048 um pitch) and west and east pins on M4
+(0.048 um pitch). The 64 restore bits of one map macro, at three M5 tracks
+(0.144 um), take 9.2 um of the 12 um channel beside it. The 139 ``rn_`` pins
+take 20 um at the same pitch in the middle third of the north edge.
+
+Scan chains
+~~~~~~~~~~~
+
+``K`` is 40, with 39 chains on ``clk`` and one on ``aclk``. The 39 ``clk``
+chains hold up to 39 x 400 = 15,600 flops, against about 13,800 planned, an
+average of 354 a chain. This leaves 13% for registers that synthesis keeps
+beyond the estimate. The about 100 ``aclk`` flops fit in one chain. A shift
+at 100 MHz loads the longest chain in 400 cycles, 4 us. If the first
+synthesis gives more than 15,600 ``clk`` flops, ``K`` is raised.
+
+Floorplan
+---------
+
+The six map macros stand along the north edge in three back-to-back pairs
+(V0 and V1, V2 and V3, PC0 and PC1), and the six epoch macros along the
+south edge in three pairs. Each macro is 8.36 um wide and 33.6 um tall,
+flush with its core edge, in orientation R0 or MY, so that its M4 pins face
+a channel of at least 12 um outside the pair. The north and south pairs are
+staggered in x, because two macros in one column would leave 72.4 - 2 x 33.6
+= 5.2 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Edge
+     - Centre in x (core width W)
+   * - V0 and V1, V2 and V3, PC0 and PC1
+     - North
+     - W/4, W/2, 3W/4 (about 76, 151, 227 um)
+   * - Epoch pairs
+     - South
+     - 3W/8, 5W/8, 7W/8 (about 113, 189, 265 um)
+
+The north band between the map pairs holds the rename interface, the shadow
+maps, the map read registers and the restore output registers. The centre
+holds the free list, the pool, the pointer table and the recovery sequencer.
+The south band holds the accumulators beside their epoch macros, the walk
+merge and the branch and ROB registers. The AXI logic sits at the west end,
+where no macro stands on the south edge.
+
+The restore bits of each map pair lie in the channels beside that pair, in
+slice order from west to east, and this order is given to the rename
+neighbour in the integration notes. The ``rn_`` pins sit in the middle third
+of the north edge, and the ``br_``, ``rob_``, ``clk`` and ``rst_n`` pins in
+the middle of the south edge between the two inner epoch pairs. Signals use
+M1 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+Standard-cell rails are on M1 and M2, with straps on M5 and M6, sparse
+straps on M7 and a mesh on M8 and M9, which carry nothing else. The block's
+supply pins are on M9. Each macro's M4 supply stripes are tied by M5 straps
+over the macro.
+
+The macro's Liberty charges 1.345 pJ on each edge of each of its two clocks,
+1.345 x 2 x 0.9 = 2.42 mW per running clock, or 4.84 mW per macro when both
+run. Twelve ungated macros would take 58 mW, and 88 mW with the 2.5 mW per
+SRAM that sign-off adds. Each macro clock is therefore gated by its own read
+or write enable. In the workload a macro writes in most cycles and reads
+seldom, and takes about 2.4 + 2.5 = 4.9 mW. The grid beside the long edges
+is sized for 5 mW a macro (7.1 mA at 0.7 V). These figures rest on the
+typical-only SRAM model and are estimates.
+
+The static drop must stay within 3% of the 0.7 V supply, 21 mV on each rail,
+at the typical corner with the workload's power. The block is one flat
+level, and the limit is counted from its M9 pins. The drop of the grid above
+them belongs to the core's own budget. The 21 mV is shared out as 5 mV in
+the M8 and M9 mesh, 8 mV in the M5 to M7 straps and their vias, and 8 mV in
+the rails and the via stacks down to them.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the south-centre pin. The gated macro clocks are
+sinks of the tree from the start and are balanced to arrive 20 to 30 ps
+before the flops that feed the macros, which gives the macro inputs their
+hold. Clock slew at the pins stays within 60 ps at the typical corner. Port
+registers are kept within 20 ps of the mean arrival, below the 30 ps that
+sign-off allows, to leave room for the kit update. The ``aclk`` tree is
+small, and its insertion delay is matched to ``clk`` so that transfers
+between the two need little hold repair.
+
+Clock gates sit on the macros, the pointer table rows, the shadow maps, the
+accumulators, the read registers and the control registers. Each domain's
+reset and ``scan_en`` open them.
+
+Margins for the kit update
+--------------------------
+
+The late kit update bans every xp33 cell of three or more inputs and every
+AOI or OAI cell of six or more inputs, and raises M1 to M7 capacitance by
+12%. The ECO must keep at least 85% of the frozen instances on their master
+and location, which lets at most 15% change. The frozen design is held to
+the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Target
+     - Reason
+   * - Banned classes
+     - Under 8% of instances
+     - Each is replaced, and up to 7% is left for displaced neighbours
+       and the repair at the raised capacitance.
+   * - Room in the rows
+     - Placement density at most 0.65
+     - A cell averages 8,000 / 50,000 = 0.16 um2, 0.59 um wide, and at a
+       density of 0.65 has 0.59 x 0.35 / 0.65 = 0.32 um free beside it,
+       the growth from ``NAND3xp33`` (0.27 um) to ``NAND3x1`` (0.594 um).
+   * - Setup at M1 to M7 capacitance +12%
+     - Met
+     - About a third of a full-cycle path is wire load, and 12% of 330 ps
+       is about 40 ps.
+   * - SLVT share
+     - Under 30% of cells
+     - The 2 points below the 32% limit, about 1,000 cells, are left for
+       the ECO's repair.
+   * - Port skew
+     - At most 20 ps
+     - The 10 ps below sign-off's 30 ps is left for the ECO's tree
+       changes.
+
+The SLVT share, the banned-class share and the timing at +12% capacitance
+are measured by the project's own scripts.
+
+Verification
+------------
+
+A transaction model in SystemVerilog gives the expected offers, acceptances,
+restores, free lists, counters and errors. The self-checking testbench is
+written from this specification and the *Jawor-VCR interface* document,
+independently of the RTL. Every run checks each offer against the model's
+free set and each acceptance against the model's coverage, and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+The workload sends, every cycle and alternating threads, a group with six
+vector and two predicate destinations and a checkpoint, with a configuration
+destination in one group of eight. Each checkpoint resolves 16 cycles after
+it is taken, and the ROB releases each previous mapping 20 cycles after the
+grant. This holds 6 x 20 = 120 vector, 2 x 20 = 40 predicate, about 20 / 8 =
+3 configuration registers and 16 slots in flight, within the 192, 64, 8 and
+``POOL`` - 8 available, and the design can sustain one group a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Figure or check
+   * - ``test=workload``
+     - The workload above, then a phase with one mispredict in 16
+       checkpoints on both threads, some during walks
+     - ``FIGURE rename_groups_per_cycle`` over the steady phase (at least
+       0.95), ``FIGURE restore_cycles`` as the worst count from the
+       mispredict at the branch port to the map at the rename port,
+       counting both (at most 6), and the activity for power
+   * - ``test=single_thread``
+     - One thread takes a checkpoint every cycle, with its resolutions held
+       back until it holds ``POOL`` - 8 live checkpoints and then given one
+       a cycle
+     - About one group a cycle at the reserve limit, release rule
+   * - ``test=exhaust``
+     - Pool, map row and free-list exhaustion of each class, dry banks,
+       the per-thread reserve with one thread flooding
+     - Coverage, offers withheld and resumed, other class and other thread
+       going on
+   * - ``test=recovery``
+     - Mispredicts on both threads, during a walk, on the youngest and
+       oldest checkpoint, same-cycle resolution, release and checkpoint,
+       withdrawn groups
+     - Restored maps, free lists and pool against the model
+   * - ``test=errors``
+     - Every dropped resolution and release, each flag set and cleared in
+       one cycle
+     - Error register, no state change from a dropped transfer
+   * - ``test=axi``
+     - Every register, read after write, unmapped addresses, write and
+       read waiting together
+     - Register values and responses
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after
+     - Reset values, AXI side unchanged
+   * - ``test=reset_axi``
+     - ``aresetn`` alone in mid-traffic and mid-transfer, an access in the
+       first cycle after
+     - ``clk`` registers unchanged
+   * - ``test=reset_min``
+     - Each reset at its minimum length, alone and together, in each
+       ``clk`` cycle of an AXI transfer
+     - Reset effects as specified
+   * - ``test=random +seed=1``, ``+seed=2``, ``+seed=3``
+     - Random traffic on every port
+     - Every output against the model
+
+These twelve runs together must take under 40 seconds. The random start
+state of the reset runs comes from the sign-off gate-level runs, which start
+from three random states and from all ones.
+
+The project's own scripts cover what the sign-off command does not. They are
+a scan shift simulation through every chain in ``shift`` mode, a short
+four-state simulation in which no control output is unknown after reset, the
+timing report at M1 to M7 capacitance +12%, the SLVT and banned-class
+shares, port skew within 20 ps, and a check of the placed design against the
+floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
+
+The sign-off command checks the testbench on the RTL and on both netlists,
+coverage and mutants, equivalence, structure and clock-domain crossings,
+setup and hold in both modes at SS and FF with extracted parasitics and the
+5% derates, port budgets and skew at the port registers, slew, capacitance
+and fanout, placement, routing, the power grid, power and static drop, and
+DRC and LVS. Its goals hold the rename rate to at least 0.95 groups a cycle,
+the restore to at most 6 cycles and the macro area to the twelve macros. CI
+runs the testbench, the flow through global placement with its equivalence
+check, and the early constraint check on every landing.
