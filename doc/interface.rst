@@ -188,11 +188,16 @@ A group is accepted in a cycle in which ``rn_valid`` is high and
 while thread ``t`` is in recovery. Outside these, and with no group of
 ``t`` presented, ``rn_ready[t]`` is high. When ``rn_valid`` is high and
 ``rn_thread`` is ``t``, ``rn_ready[t]`` is high only if the valid offers of
-that cycle cover the group: at least as many valid vector and predicate
-offers as present destinations of each class, a valid configuration offer
-for ``t`` if the configuration destination is present, and a valid slot
-offer for ``t`` if ``rn_ckpt`` is high. ``rn_ready`` for the other thread is
-then given as if no group were presented.
+that cycle cover the group: vector and predicate offer ``i`` valid for every
+present destination ``i`` of that class, a valid configuration offer for
+``t`` if the configuration destination is present, and a valid slot offer
+for ``t`` if ``rn_ckpt`` is high. ``rn_ready`` for the other thread is then
+given as if no group were presented.
+
+Coverage is checked by position, because ``rn_ready`` has under 200 ps from
+the inputs. Rename should therefore present its destinations packed from
+destination 0. A group with a gap (destinations 0 and 5 present, say) needs
+offers 0 to 5 valid, although it takes only offers 0 and 1.
 
 ``rn_ready`` therefore depends on the inputs of the same cycle. Rename must
 not make ``rn_valid`` or the group depend on ``rn_ready`` in the same cycle.

@@ -95,11 +95,15 @@ rename's request is due at the block's pins 445 ps into the cycle. Rename would
 therefore decide from the previous cycle's offers, and a bank that ran dry
 in between would give a destination an invalid id. ``rn_ready`` for the
 presented thread is instead qualified by coverage in the same cycle
-(*Jawor-VCR interface*, section Acceptance). The check compares the count of
-present destinations of each class with the thermometer-coded offer valid
-bits, and adds one port-to-port path of 1111 - 445 - 445 - 33 = 188 ps, or
-about 179 ps after the 5% derate. Its logic is placed beside the ``rn_``
-pins.
+(*Jawor-VCR interface*, section Acceptance). This adds one port-to-port path
+of 1111 - 445 - 445 - 33 = 188 ps, or about 179 ps after the 5% derate. A
+check that compared the count of present destinations with the offer count
+took six gates after the input buffer and missed this budget at synthesis by
+63 ps, so the check is made by position instead: destination ``i`` needs offer
+``i`` valid. Because the offers are thermometer coded, a group packed from
+destination 0 is then accepted exactly when it fits, and the check is one
+AND-OR level per bit and a ten-input reduction. Its logic is placed beside the
+``rn_`` pins.
 
 The link does not hold a group that was not accepted. Rename may present it
 again, present another group of either thread, or withdraw it, and after a
