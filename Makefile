@@ -92,9 +92,68 @@ $(REPORT_DIR)/summary.txt: $(REPORT_DIR)/inputs.sha $(BUILD)/detail/$(DESIGN).pn
 # views of a saved stage, for pictures and the early sign-off run
 $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb
 	DEF_SOURCE=$< DEF_TARGET=$@ $(PNR) $(FLOW_SCRIPTS)/write_def.tcl > $(@D)/write_def.log 2>&1 || { tail $(@D)/write_def.log; exit 1; }
+$(BUILD)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb $(FLOW_SCRIPTS)/write_netlist.tcl
+	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(PNR) $(FLOW_SCRIPTS)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail $(@D)/write_netlist.log; exit 1; }
 export PICTURE_RESOLUTION ?= 0.4
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def $(FLOW_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) $(FLOW_SCRIPTS)/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+
+include $(TOOLS_DIR)/equiv.mk
+
+# floorplan and scan targets, held on the globally placed design
+FLOORPLAN_CHECK = openroad -no_init -exit -threads $(PNR_THREADS) scripts/check_floorplan.tcl
+PLACED_DEF = $(BUILD)/place/$(DESIGN).def
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(PLACED_DEF)
+	FLOORPLAN_DEF=$< $(FLOORPLAN_CHECK) > $(BUILD)/place/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check|floorplan check)' $(BUILD)/place/check_floorplan.log; exit $$status
+
+# the check must fail on a copy with one map macro turned to R180 and the core clock pin moved to the north edge
+DAMAGED_DIR = $(BUILD)/tests/floorplan
+check-floorplan-fails: $(PLACED_DEF)
+	@mkdir -p $(DAMAGED_DIR)
+	python3 tests/damage_def.py $< $(DAMAGED_DIR)/$(DESIGN).def \
+	  --macro 'u_map_store.g_macro[0].u_sram.u_macro' --orientation S --pin clk --edge north
+	FLOORPLAN_DEF=$(DAMAGED_DIR)/$(DESIGN).def $(FLOORPLAN_CHECK) > $(DAMAGED_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(DAMAGED_DIR)/check_floorplan.log; \
+	  if [ $$status -eq 0 ]; then echo "the floorplan check passed a damaged design"; exit 1; fi; \
+	  grep -qF 'u_map_store.g_macro[0].u_sram.u_macro has orientation R180' $(DAMAGED_DIR)/check_floorplan.log \
+	    || { echo "the floorplan check missed the turned macro"; exit 1; }; \
+	  grep -qF 'clk is on the north edge' $(DAMAGED_DIR)/check_floorplan.log \
+	    || { echo "the floorplan check missed the moved pin"; exit 1; }; \
+	  echo "the floorplan check failed on the damaged design, as it must"
+
+# landing checks, in order, stopping at the first failure
+CI_THREADS ?= 4
+CI_SIGNOFF_DIR ?= build/signoff
+CI_STEPS = ci-function ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; left=""; \
+	for step in $(CI_STEPS); do \
+	  if [ $$failed -ne 0 ]; then left="$$left $${step#ci-}"; continue; fi; \
+	  echo "ci: $${step#ci-}"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $${step#ci-} $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$left" ]; then echo "ci: not run:$$left"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)/ci-function
+ci-global:
+	$(MAKE) --no-print-directory global PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
+ci-equiv:
+	$(MAKE) --no-print-directory equiv PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
+ci-early:
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(PLACED_DEF) --out $(CI_SIGNOFF_DIR)/ci-early
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan PNR_THREADS=$(CI_THREADS)
+ci-floorplan-fails:
+	$(MAKE) --no-print-directory check-floorplan-fails PNR_THREADS=$(CI_THREADS)
 
 clean:
 	rm -rf $(BUILD)
@@ -104,3 +163,5 @@ run:
 	$(PNR) $(SCRIPT)
 
 FORCE:
+include flow/backend.mk
+include scripts/verify.mk

@@ -6,7 +6,9 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# the macro has a typical view only, which serves both corners
 export MACRO_SLOW_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
+export MACRO_FAST_LIB_FILES = $(MACRO_SLOW_LIB_FILES)
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SIGNOFF_SDC_DIR = /opt/signoff
@@ -20,6 +22,7 @@ vt_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib
 # synthesis
 export VT_LIST ?= RVT LVT SLVT
 export SLOW_LIB_FILES = $(call vt_libs,$(VT_LIST),SS)
+export FAST_LIB_FILES = $(call vt_libs,$(VT_LIST),FF)
 export SDC_FILE ?= constraints/vcr_func.sdc
 export SYNTH_PARAMETERS ?=
 export SYNTH_EFFORT ?= medium
@@ -71,3 +74,34 @@ export SETUP_SLACK_MARGIN ?= 0
 
 # reports
 export WIRE_CAP_RAISE ?= 1.12
+
+# timing corners from the clock tree on, passed to each back-end stage
+CORNERS ?= slow fast
+export MACRO_MASTER ?= fakeregfile_128x64
+
+# clock tree
+export CTS_WIRE_LAYER ?= M5
+export CTS_MACRO_LEAD ?= 45
+export CTS_MAX_SKEW ?= 20
+# LVT clock buffers keep the insertion delay, and with it the derated share of every port budget, near 300 ps
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+export CTS_ACLK_TOLERANCE ?= 8
+export PORT_REGISTER_SKEW ?= 20
+export CTS_SETUP_MARGIN ?= 20
+export HOLD_SLACK_MARGIN ?= 5
+
+# global route
+# horizontal wires over the macros have M6 alone, so the upper layers keep more of their tracks
+export GRT_LOWER_LAYERS ?= M2-M4
+export GRT_LOWER_ADJUSTMENT ?= 0.25
+export GRT_UPPER_LAYERS ?= M5-M7
+export GRT_UPPER_ADJUSTMENT ?= 0.10
+export GRT_SETUP_MARGIN ?= 10
+
+# fill, supply rails only, in each threshold voltage to continue its implant
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# extraction and the routed repair
+export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_SETUP_MARGIN ?= 0

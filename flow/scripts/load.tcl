@@ -1,5 +1,16 @@
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
-  read_liberty $lib
+# from the clock tree on, each corner of CORNERS gets its own libraries
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set kind [string toupper $corner]
+    foreach lib [concat $::env(${kind}_LIB_FILES) $::env(MACRO_${kind}_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 proc load_design {stage} {
@@ -28,4 +39,27 @@ proc set_layers {} {
 proc save_design {stage} {
   file mkdir $::env(BUILD)/$stage
   write_db $::env(BUILD)/$stage/$::env(DESIGN).odb
+}
+
+# scan_en is held in both modes, so its own paths are never timed at sign-off. From the clock tree on it is
+# freed in the flow, so that the paths into the scan inputs get hold repair with the functional clocks, and
+# its own paths are cut.
+proc free_scan_enable {} {
+  set port [get_ports $::env(SCAN_ENABLE_PORT)]
+  unset_case_analysis $port
+  set_false_path -from $port
+}
+
+# back to the functional mode, for the checks and reports
+proc hold_scan_enable {} {
+  set port [get_ports $::env(SCAN_ENABLE_PORT)]
+  unset_path_exceptions -from $port
+  set_case_analysis 0 $port
+}
+
+# port budgets count from the mean clock arrival once the tree is built
+proc load_clocked_design {stage} {
+  set ::clock_tree_built 1
+  load_design $stage
+  free_scan_enable
 }

@@ -6,6 +6,9 @@ load_design scan
 # a first placement orders the scan chains, then the timing-driven one follows from there
 global_placement -density $::env(PLACE_DENSITY)
 stitch_chains [llength [get_ports scan_in*]] $::env(SCAN_CHAIN_LIMIT)
+
+# every port that switches gets its own buffer, so that the neighbour sees one cell and no logic
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # the scan enable is held by case analysis in this mode, which some tools must be told to buffer

@@ -1,0 +1,72 @@
+BACKEND_ENV = CORNERS='$(CORNERS)'
+
+.PHONY: cts grt route final
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+grt: $(BUILD)/grt/$(DESIGN).odb
+route: $(BUILD)/eco/$(DESIGN).odb
+
+CTS_VARS = CORNERS MACRO_MASTER CTS_WIRE_LAYER CTS_MACRO_LEAD CTS_MAX_SKEW CTS_BUF_LIST CTS_DELAY_BUFFER CTS_ACLK_TOLERANCE \
+  PORT_REGISTER_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
+$(BUILD)/cts/inputs.sha: $(BUILD)/detail/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/detail/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_reports.tcl \
+	  $(wildcard $(TOOL_HOOKS)/clock_tree.tcl),$(CTS_VARS))
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
+
+GRT_VARS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER GRT_LOWER_LAYERS GRT_LOWER_ADJUSTMENT GRT_UPPER_LAYERS \
+  GRT_UPPER_ADJUSTMENT GRT_SETUP_MARGIN HOLD_SLACK_MARGIN
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/grt.tcl,$(GRT_VARS))
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/grt.tcl > $(BUILD)/grt/grt.log 2>&1 || { tail -30 $(BUILD)/grt/grt.log; exit 1; }
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/routed.tcl,CORNERS)
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
+
+$(BUILD)/fill/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/fill.tcl,CORNERS FILL_CELLS)
+$(BUILD)/fill/$(DESIGN).odb: $(BUILD)/fill/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/fill.tcl > $(BUILD)/fill/fill.log 2>&1 || { tail -30 $(BUILD)/fill/fill.log; exit 1; }
+
+ECO_VARS = CORNERS RCX_RULES ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
+$(BUILD)/eco/inputs.sha: $(BUILD)/fill/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/fill/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/routed.tcl,$(ECO_VARS))
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+
+FINAL_DIR = $(BUILD)/final
+$(FINAL_DIR)/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/routed.tcl,CORNERS RCX_RULES FILL_CELLS TAP_CELL)
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+
+# the macro has no layout of its own, so its cell stays empty in the GDS
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $< $@.new --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 || { tail $(FINAL_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+
+# timing of the routed design in each mode, and in the functional mode with M1 to M7 capacitance raised
+TIMING = $(BACKEND_ENV) TIMING_SPEF=$(1) TIMING_SDC=$(2) TIMING_DIR=$(FINAL_DIR)/reports/$(3) TIMING_LABEL=$(3) \
+  TIMING_CLOCKS=$(4) $(PNR) $(FLOW_SCRIPTS)/timing.tcl > $(FINAL_DIR)/reports/$(3).log 2>&1 || { tail -20 $(FINAL_DIR)/reports/$(3).log; exit 1; }
+FINAL_REPORTS = $(FINAL_DIR)/reports/summary.txt
+$(FINAL_REPORTS): $(FINAL_DIR)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(FLOW_SCRIPTS)/clock_reports.tcl scripts/scale_spef_cap.py
+	@mkdir -p $(FINAL_DIR)/reports
+	python3 scripts/scale_spef_cap.py $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).raised.spef --factor $(WIRE_CAP_RAISE)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_func.sdc,func,1)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_shift.sdc,shift,0)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).raised.spef,constraints/vcr_func.sdc,func_raised_cap,1)
+	cat $(FINAL_DIR)/reports/*/slack.txt > $@.new
+	for mode in func func_raised_cap; do \
+	  sed -n "s/^\(port registers:\|macro clocks lead\)/$$mode &/p" $(FINAL_DIR)/reports/$$mode/*.rpt >> $@.new; \
+	done
+	echo "router_violations $$(grep -c 'violation type:' $(BUILD)/eco/drc.rpt)" >> $@.new
+	mv $@.new $@
+	@cat $@
+
+final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png $(FINAL_REPORTS)

@@ -1,0 +1,21 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+source $::env(FLOW_SCRIPTS)/routed.tcl
+load_clocked_design eco
+hold_scan_enable
+set out $::env(BUILD)/final
+file mkdir $out
+
+# the kit has one set of extraction rules, so every corner gets the same parasitics
+read_routed_parasitics $out/$::env(DESIGN).spef
+foreach corner $::env(CORNERS) {
+  file copy -force $out/$::env(DESIGN).spef $out/$::env(DESIGN).$corner.spef
+}
+
+# taps and fillers have no logic and no timing view
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $out/$::env(DESIGN).v
+
+check_legal
+check_supplies
+check_constraints
+save_design final
