@@ -692,20 +692,25 @@ staggered in x, because two macros in one column would leave 72.4 - 2 x 33.6
 
    * - Pairs
      - Edge
-     - Centre in x (core width W)
+     - Centre in x from the west core edge
    * - V0 and V1, V2 and V3, PC0 and PC1
      - North
-     - W/4, W/2, 3W/4 (about 76, 151, 227 um)
+     - positions 0, 2 and 4 (about 26, 128 and 230 um)
    * - Epoch pairs
      - South
-     - 3W/8, 5W/8, 7W/8 (about 113, 189, 265 um)
+     - positions 1, 3 and 5 (about 77, 179 and 280 um)
+
+The six positions are spread evenly between 26.4 um from each end of the
+core, one and a half channels and a macro, so that the end pairs keep a full
+channel and room for their pins. North and south pairs take turns, so that no
+two macros share a column, and the west end holds one map pair, clear of the
+south edge, for the AXI logic.
 
 The north band between the map pairs holds the rename interface, the shadow
 maps, the map read registers and the restore output registers. The centre
 holds the free list, the pool, the pointer table and the recovery sequencer.
 The south band holds the accumulators beside their epoch macros, the walk
-merge and the branch and ROB registers. The AXI logic sits at the west end,
-where no macro stands on the south edge.
+merge and the branch and ROB registers. The AXI logic sits at the west end.
 
 The restore bits of each map pair lie in the channels beside that pair, in
 slice order from west to east, and this order is given to the rename
