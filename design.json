@@ -47,8 +47,8 @@
   "bench": {
     "top": "vcr_tb",
     "files": [
-      "model/vcr_model*.sv",
-      "tb/*.sv"
+      "model/vcr_model.sv",
+      "tb/vcr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,7 +57,15 @@
       "+test=workload",
       "+test=single_thread",
       "+test=exhaust",
-      "+test=recovery"
+      "+test=recovery",
+      "+test=errors",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
