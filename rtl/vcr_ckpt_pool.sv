@@ -339,11 +339,11 @@ module vcr_ckpt_pool #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) alloc |-> !live_q[req_slot] && !free_q[req_slot]);
-  assert property (@(posedge clk) disable iff (rst) offer_present_q |-> !live_q[offer_q] && !free_q[offer_q]);
-  assert property (@(posedge clk) disable iff (rst) release_valid |-> live_q[release_slot] && resolved_q[release_slot]);
-  assert property (@(posedge clk) disable iff (rst) pop_valid |-> live_q[pop_slot] && count_q[pop_thread] > 8'd1);
-  assert property (@(posedge clk) disable iff (rst) count_q[0] <= held_q[0] && count_q[1] <= held_q[1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc |-> !live_q[req_slot] && !free_q[req_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) offer_present_q |-> !live_q[offer_q] && !free_q[offer_q]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) release_valid |-> live_q[release_slot] && resolved_q[release_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop_valid |-> live_q[pop_slot] && count_q[pop_thread] > 8'd1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count_q[0] <= held_q[0] && count_q[1] <= held_q[1]);
 
   assign slot_offer = offer_q;
   assign slot_offer_valid = offer_valid_q & {2{~rst}};

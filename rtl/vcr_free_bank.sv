@@ -85,6 +85,6 @@ module vcr_free_bank #(
   assign candidate_index = candidate_index_q;
   assign free_count = free_count_q;
 
-  assert property (@(posedge clk) disable iff (rst) candidate_valid_q |-> !free_q[candidate_index_q]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) candidate_valid_q |-> !free_q[candidate_index_q]);
 
 endmodule

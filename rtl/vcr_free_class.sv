@@ -191,6 +191,25 @@ module vcr_free_class #(
     assign offer[n*ID_BITS +: ID_BITS] = offer_q[n];
   end
 
+  // offers granted in the last cycle, for the release check: a release checked now was presented at the
+  // port in that cycle, when these registers were still offered
+  logic [ID_BITS-1:0] granted_q [OFFERS];
+  logic [OFFERS-1:0]  granted_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted_valid_q <= '0;
+    end else begin
+      for (int n = 0; n < OFFERS; n++) begin
+        granted_valid_q[n] <= offer_valid_q[n] & |(take_select >> (n + 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_q <= offer_q;
+  end
+
   assign offer_valid = offer_valid_q;
 
   // release check
@@ -200,6 +219,7 @@ module vcr_free_class #(
   logic [RELEASES-1:0]   is_free;
   logic [RELEASES-1:0]   is_candidate;
   logic [RELEASES-1:0]   is_offered;
+  logic [RELEASES-1:0]   was_offered;
   logic [RELEASES-1:0]   is_repeat;
 
   assign free_lookup = (2**ID_BITS)'(free_by_id);
@@ -231,6 +251,15 @@ module vcr_free_class #(
     end
 
     always_comb begin
+      was_offered[i] = 1'b0;
+      for (int n = 0; n < OFFERS; n++) begin
+        if (granted_valid_q[n] && granted_q[n] == release_reg[i]) begin
+          was_offered[i] = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
       is_repeat[i] = 1'b0;
       for (int j = 0; j < i; j++) begin
         if (release_valid[j] && release_reg[j] == release_reg[i]) begin
@@ -240,7 +269,7 @@ module vcr_free_class #(
     end
   end
 
-  assign release_accept = release_valid & in_range & ~is_free & ~is_candidate & ~is_offered & ~is_repeat;
+  assign release_accept = release_valid & in_range & ~is_free & ~is_candidate & ~is_offered & ~was_offered & ~is_repeat;
   assign release_drop = |(release_valid & in_range & ~release_accept);
   assign release_range = |(release_valid & ~in_range);
 
@@ -283,14 +312,14 @@ module vcr_free_class #(
 
   // offers are distinct and allocated
   for (genvar n = 0; n < OFFERS; n++) begin : g_offer_check
-    assert property (@(posedge clk) disable iff (rst) offer_valid_q[n] |-> !free_lookup[offer_q[n]]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) offer_valid_q[n] |-> !free_lookup[offer_q[n]]);
 
     for (genvar m = n + 1; m < OFFERS; m++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst) offer_valid_q[m] |-> offer_valid_q[n] && offer_q[m] != offer_q[n]);
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) offer_valid_q[m] |-> offer_valid_q[n] && offer_q[m] != offer_q[n]);
     end
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank_pair
-      assert property (@(posedge clk) disable iff (rst) offer_valid_q[n] && candidate_valid[b] |-> offer_q[n] != {candidate_index[b], BANK_BITS'(b)});
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) offer_valid_q[n] && candidate_valid[b] |-> offer_q[n] != {candidate_index[b], BANK_BITS'(b)});
     end
   end
 
@@ -299,17 +328,17 @@ module vcr_free_class #(
 
   assign merge_lookup = (2**ID_BITS)'(merge_set);
 
-  assert property (@(posedge clk) disable iff (rst) merge_valid |-> (merge_set & (free_by_id | release_set)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) merge_valid |-> (merge_set & (free_by_id | release_set)) == '0);
 
   for (genvar n = 0; n < OFFERS; n++) begin : g_merge_offer
-    assert property (@(posedge clk) disable iff (rst) merge_valid && offer_valid_q[n] |-> !merge_lookup[offer_q[n]]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) merge_valid && offer_valid_q[n] |-> !merge_lookup[offer_q[n]]);
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_merge_candidate
-    assert property (@(posedge clk) disable iff (rst) merge_valid && candidate_valid[b] |-> !merge_lookup[{candidate_index[b], BANK_BITS'(b)}]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) merge_valid && candidate_valid[b] |-> !merge_lookup[{candidate_index[b], BANK_BITS'(b)}]);
   end
 
   // at most the valid offers are taken
-  assert property (@(posedge clk) disable iff (rst) $onehot(take_select) && (take_select >> (int'(offer_count) + 1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot(take_select) && (take_select >> (int'(offer_count) + 1)) == '0);
 
 endmodule

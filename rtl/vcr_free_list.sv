@@ -198,7 +198,7 @@ module vcr_free_list (
   assign err_rob_cfg = cfg_drop;
   assign err_rob_range = vec_range || pred_range || cfg_range;
 
-  assert property (@(posedge clk) disable iff (rst) take_valid |-> vec_take <= 3'd6);
-  assert property (@(posedge clk) disable iff (rst) take_valid && cfg_take |-> cfg_offer_valid[take_thread]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take_valid |-> vec_take <= 3'd6);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take_valid && cfg_take |-> cfg_offer_valid[take_thread]);
 
 endmodule

@@ -186,10 +186,10 @@ module vcr_ptr_table #(
 
     assign refill = consume | ~candidate_present_q[k];
 
-    assert property (@(posedge clk) disable iff (rst) consume |-> candidate_present_q[k]);
-    assert property (@(posedge clk) disable iff (rst) freed[0] |-> !free_row_q[port_a_rows_q[7*k +: 7]] && candidate_q[k] != port_a_rows_q[7*k +: 7]);
-    assert property (@(posedge clk) disable iff (rst) freed[1] |-> !free_row_q[port_b_rows_q[7*k +: 7]] && candidate_q[k] != port_b_rows_q[7*k +: 7]);
-    assert property (@(posedge clk) disable iff (rst) freed[0] && freed[1] |-> port_a_rows_q[7*k +: 7] != port_b_rows_q[7*k +: 7]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) consume |-> candidate_present_q[k]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) freed[0] |-> !free_row_q[port_a_rows_q[7*k +: 7]] && candidate_q[k] != port_a_rows_q[7*k +: 7]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) freed[1] |-> !free_row_q[port_b_rows_q[7*k +: 7]] && candidate_q[k] != port_b_rows_q[7*k +: 7]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) freed[0] && freed[1] |-> port_a_rows_q[7*k +: 7] != port_b_rows_q[7*k +: 7]);
     assign spare[k] = row_count_q[k] >= 8'd2 + {7'd0, consume};
 
     always_ff @(posedge clk) begin

@@ -40,7 +40,8 @@ module vcr_restore_if (
     end
   end
 
-  assign rs_valid = valid_q;
+  // a restore in flight when the reset starts is not delivered
+  assign rs_valid = valid_q & ~rst;
   assign rs_thread = thread_q;
   assign rs_map = map_q;
 

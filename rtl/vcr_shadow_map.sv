@@ -34,18 +34,24 @@ module vcr_shadow_map (
   // group applied in destination order, so a later destination wins
   always_comb begin
     group_map = req_thread ? map_q[1] : map_q[0];
-    for (int i = 0; i < 6; i++) begin
-      if (req_vec_valid[i]) begin
-        group_map[8*req_vec_arch[5*i +: 5] +: 8] = req_vec_id[8*i +: 8];
+    for (int r = 0; r < 32; r++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (req_vec_valid[i] && req_vec_arch[5*i +: 5] == 5'(r)) begin
+          group_map[8*r +: 8] = req_vec_id[8*i +: 8];
+        end
       end
     end
-    for (int i = 0; i < 2; i++) begin
-      if (req_pred_valid[i]) begin
-        group_map[256 + 7*req_pred_arch[4*i +: 4] +: 7] = req_pred_id[7*i +: 7];
+    for (int r = 0; r < 16; r++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (req_pred_valid[i] && req_pred_arch[4*i +: 4] == 4'(r)) begin
+          group_map[256 + 7*r +: 7] = req_pred_id[7*i +: 7];
+        end
       end
     end
-    if (req_cfg_valid) begin
-      group_map[368 + 4*req_cfg_arch +: 4] = req_cfg_id;
+    for (int r = 0; r < 4; r++) begin
+      if (req_cfg_valid && req_cfg_arch == 2'(r)) begin
+        group_map[368 + 4*r +: 4] = req_cfg_id;
+      end
     end
   end
 
