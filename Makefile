@@ -165,3 +165,4 @@ run:
 FORCE:
 include flow/backend.mk
 include scripts/verify.mk
+include flow/handoff.mk

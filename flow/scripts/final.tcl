@@ -12,10 +12,10 @@ foreach corner $::env(CORNERS) {
   file copy -force $out/$::env(DESIGN).spef $out/$::env(DESIGN).$corner.spef
 }
 
-# taps and fillers have no logic and no timing view
-write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $out/$::env(DESIGN).v
-
 check_legal
 check_supplies
 check_constraints
 save_design final
+
+# taps and fillers have no logic and no timing view; written after the database, so that it is the newer
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $out/$::env(DESIGN).v

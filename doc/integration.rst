@@ -1,0 +1,616 @@
+Jawor-VCR integration notes
+===========================
+
+Jawor-VCR is delivered as one hard block, ``vcr``, for the ASAP7 kit. It is
+a rectangle of 311.04 um by 77.76 um with its long edges north and south,
+and is placed between rename on the north side and the branch and retire
+cluster on the south side, with the control bus arriving from the west.
+The ports and what is seen at them cycle by cycle are given in the
+*Jawor-VCR interface* document.
+
+The block is not signed off yet. ``make signoff`` rebuilds the layout and
+the views from an empty build folder, runs the sign-off command and the
+project's own checks on them, and fails unless every one passes. The figures
+below come from the flow's own reports of the routed design. Every figure through one of the twelve
+``fakeregfile_128x64`` macros rests on the macro's typical-only Liberty view
+and is an estimate.
+
+Views
+-----
+
+``make handoff`` writes the views from the routed database into
+``build/vcr/handoff``, after ``make final`` has built the layout. The
+folder follows ``BUILD``, which is ``build/vcr`` by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``vcr.gds``
+     - Copy of the final GDS. The macro cells ``fakeregfile_128x64`` are
+       empty, because the kit gives the macro no layout.
+   * - Abstract
+     - ``vcr.lef``
+     - Size, pins and obstructions, written by ``write_abstract_lef``.
+       Every layer that the block uses, M1 to M9, is obstructed over the
+       whole block, so no signal of the top crosses it.
+   * - Timing models
+     - ``vcr_ss.lib``, ``vcr_tt.lib``, ``vcr_ff.lib``
+     - One Liberty cell for each corner (SS at 0.63 V and 100 C, TT at
+       0.70 V and 25 C, FF at 0.77 V and 0 C), with setup and hold at the
+       inputs and clock-to-output at the outputs, the clock tree included.
+   * - Netlist
+     - ``vcr.v``, ``vcr_pg.v``
+     - The routed netlist without and with the supply connections. Tap and
+       filler cells are left out of both.
+   * - Parasitics
+     - ``vcr_ss.spef``, ``vcr_tt.spef``, ``vcr_ff.spef``
+     - The extracted wires. The kit has one set of extraction rules, so
+       the three files are equal.
+   * - Constraints
+     - ``vcr_func.sdc``, ``vcr_shift.sdc``
+     - The block's constraints of the functional and the scan shift mode.
+       Both source the sign-off command's ``sdc.tcl`` for the mean clock
+       arrival at the port registers.
+   * - Pin list
+     - ``vcr_pins.csv``
+     - Every signal pin with its edge, position, direction and layer.
+
+Each timing model is written in a session of its own, with only its corner's
+libraries loaded, because a session with several corners gives every model
+the slow corner's clock-to-output. The models are written from a copy of
+``vcr_func.sdc`` without its ``set_driving_cell`` lines
+(``model_constraints.sdc`` in the same folder), because the driving cell of
+the clock port would otherwise be counted into every arc. The top's
+constraints give the real drivers.
+
+``make handoff`` also checks the views and stops on the first failure:
+
+* the abstract has the size of the die and every pin of the layout, with
+  the same direction, use, layer and shapes;
+* OpenSTA reads each Liberty file back and finds every one of the 805 signal
+  ports in it;
+* the arc from ``clk`` to ``rs_valid`` is longer at each slower corner,
+  which shows that no model carries the slow corner's clock-to-output. It
+  read 534.9 ps at SS, 377.3 ps at TT and 288.0 ps at FF.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``.
+Both are pins on M9, as vertical straps over the whole height of the core
+(table Supply pins, under Pin order), and M8 and M9 carry nothing else. The core's
+grid joins these straps on M9. Standard-cell rails are on M1 and M2, with
+straps on M5 and M6, sparse straps on M7 and the mesh on M8 and M9.
+
+The static drop limit of 3% (21 mV a rail) at the typical corner is counted
+from the block's M9 pins and is used up inside the block, as derived in the
+*Jawor-VCR specification*, section Power grid. The drop of the core's grid
+down to these pins must therefore be budgeted at the core level. Each SRAM
+is counted at 2.5 mW on top of its Liberty power.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Use
+   * - ``clk``
+     - south, centre
+     - Core clock, 1111.1 ps in ``func`` and 10 ns in ``shift``.
+   * - ``rst_n``
+     - south, beside ``clk``
+     - Reset of the ``clk`` domain, active low.
+   * - ``aclk``
+     - west, centre
+     - AXI4-Lite clock, ``clk`` divided by two outside the block, with
+       every rising edge on a rising edge of ``clk``.
+   * - ``aresetn``
+     - west, beside ``aclk``
+     - Reset of the ``aclk`` domain, active low.
+
+Both resets are asynchronous at the pins and are synchronized inside the
+block. Their minimum lengths and the effect of each alone are given in the
+*Jawor-VCR interface* document, section Clocks and resets. ``aclk`` and
+``clk`` are timed as one synchronous family, so the core's clock generator
+must keep them in phase at the block's pins.
+
+The clock trees start at the pins. The flow reports these insertion delays
+in the functional mode (``build/vcr/final/reports/func/clocks.rpt`` and
+``port_registers.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latency range (ps)
+     - Mean at the port registers (ps)
+     - Port registers from the mean (ps)
+   * - ``clk``
+     - SS
+     - 227.3 to 331.4
+     - 290.6
+     - -11.8 to +3.0
+   * - ``clk``
+     - FF
+     - 135.6 to 199.7
+     - 176.6
+     - -7.1 to +5.0
+   * - ``aclk``
+     - SS
+     - 263.8 to 304.6
+     - 284.5
+     - -0.6 to +0.9
+   * - ``aclk``
+     - FF
+     - 148.3 to 170.9
+     - 159.5
+     - -0.6 to +1.1
+
+The low end of the ``clk`` range is the macro clocks, which arrive 20 to 44
+ps before the flops that feed them to give the macro inputs their
+hold. The port budgets below count from the mean arrival at the port
+registers, so a neighbour that launches or captures on its own clock sees
+the block's ports shifted by that mean. The timing models carry these
+delays in their arcs, and the top's clock tree should treat ``clk`` and
+``aclk`` at the block's pins as sinks with the mean latency of the table.
+
+Pin order
+---------
+
+Signal pins are on M5 on the north and south edges and on M4 on the west and
+east edges, each on a track at the die edge. Rename's pins lie in the middle
+third of the north edge (103.68 um to 207.36 um), clear of the middle map
+macro pair and its channels. The 384 restore bits ``rs_map`` lie in the six
+channels beside the three map macro pairs, each macro's 64-bit slice in the
+channel that its pins face, in slice order from west to east. The branch
+unit's and the ROB's pins lie either side of ``clk`` and ``rst_n`` in the
+middle of the south edge, the AXI4-Lite pins either side of ``aclk`` and
+``aresetn`` in the middle of the west edge, and each scan chain's input
+beside its output on the east edge.
+
+The tables below are not edited by hand. ``make check-pin-order`` compares
+them with the placed design of a new build.
+
+.. pin order, written by make pin-order
+
+Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_order.py``.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - North
+     - west to east
+     - M5
+     - 525
+     - 8.748
+     - 251.340
+   * - South
+     - west to east
+     - M5
+     - 91
+     - 153.324
+     - 170.604
+   * - West
+     - south to north
+     - M4
+     - 108
+     - 23.484
+     - 54.300
+   * - East
+     - south to north
+     - M4
+     - 81
+     - 8.172
+     - 69.612
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``rs_map[0:63]``
+     - 64
+     - 8.748
+     - 19.548
+   * - ``rs_map[64:127]``
+     - 64
+     - 37.452
+     - 48.300
+   * - ``rs_thread``
+     - 1
+     - 103.884
+     - 103.884
+   * - ``rs_valid``
+     - 1
+     - 104.364
+     - 104.364
+   * - ``rn_cfg_arch[0:1]``
+     - 2
+     - 104.796
+     - 105.228
+   * - ``rn_cfg_offer[0:3]``
+     - 4
+     - 105.708
+     - 107.052
+   * - ``rn_cfg_offer_valid[0:1]``
+     - 2
+     - 107.484
+     - 107.916
+   * - ``rn_pred_arch[0:2]``
+     - 3
+     - 108.348
+     - 109.260
+   * - ``rs_map[128:191]``
+     - 64
+     - 110.268
+     - 121.068
+   * - ``rs_map[192:255]``
+     - 64
+     - 138.972
+     - 149.820
+   * - ``rn_pred_arch[3:7]``
+     - 5
+     - 150.444
+     - 152.220
+   * - ``rn_pred_offer[0:13]``
+     - 14
+     - 152.652
+     - 158.460
+   * - ``rn_pred_offer_valid[0:1]``
+     - 2
+     - 158.892
+     - 159.372
+   * - ``rn_slot_offer[0:6]``
+     - 7
+     - 159.804
+     - 162.492
+   * - ``rn_slot_offer_valid[0:1]``
+     - 2
+     - 162.924
+     - 163.356
+   * - ``rn_vec_arch[0:19]``
+     - 20
+     - 163.836
+     - 172.284
+   * - ``rn_cfg_valid``
+     - 1
+     - 172.764
+     - 172.764
+   * - ``rn_ckpt``
+     - 1
+     - 173.196
+     - 173.196
+   * - ``rn_pred_valid[0:1]``
+     - 2
+     - 173.628
+     - 174.108
+   * - ``rn_thread``
+     - 1
+     - 174.540
+     - 174.540
+   * - ``rn_valid``
+     - 1
+     - 174.972
+     - 174.972
+   * - ``rn_ready[0:1]``
+     - 2
+     - 175.452
+     - 175.884
+   * - ``rn_vec_valid[0:5]``
+     - 6
+     - 176.316
+     - 178.572
+   * - ``rn_vec_arch[20:29]``
+     - 10
+     - 179.004
+     - 183.036
+   * - ``rn_vec_offer[0:47]``
+     - 48
+     - 183.468
+     - 204.444
+   * - ``rn_vec_offer_valid[0:5]``
+     - 6
+     - 204.924
+     - 207.132
+   * - ``rs_map[256:311]``
+     - 56
+     - 211.788
+     - 221.244
+   * - ``rs_map[368:375]``
+     - 8
+     - 221.388
+     - 222.588
+   * - ``rs_map[312:367]``
+     - 56
+     - 240.492
+     - 249.948
+   * - ``rs_map[376:383]``
+     - 8
+     - 250.140
+     - 251.340
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``br_ckpt[0:6]``
+     - 7
+     - 153.324
+     - 154.476
+   * - ``br_mispredict``
+     - 1
+     - 154.668
+     - 154.668
+   * - ``br_ready``
+     - 1
+     - 154.860
+     - 154.860
+   * - ``br_thread``
+     - 1
+     - 155.052
+     - 155.052
+   * - ``br_valid``
+     - 1
+     - 155.244
+     - 155.244
+   * - ``clk``
+     - 1
+     - 155.436
+     - 155.436
+   * - ``rst_n``
+     - 1
+     - 155.628
+     - 155.628
+   * - ``rob_cfg_id[0:3]``
+     - 4
+     - 155.820
+     - 156.396
+   * - ``rob_cfg_valid``
+     - 1
+     - 156.588
+     - 156.588
+   * - ``rob_pred_id[0:13]``
+     - 14
+     - 156.780
+     - 159.276
+   * - ``rob_pred_valid[0:1]``
+     - 2
+     - 159.468
+     - 159.660
+   * - ``rob_ready``
+     - 1
+     - 159.852
+     - 159.852
+   * - ``rob_thread``
+     - 1
+     - 160.044
+     - 160.044
+   * - ``rob_valid``
+     - 1
+     - 160.236
+     - 160.236
+   * - ``rob_vec_id[0:47]``
+     - 48
+     - 160.428
+     - 169.452
+   * - ``rob_vec_valid[0:5]``
+     - 6
+     - 169.644
+     - 170.604
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``s_axi_araddr[0:11]``
+     - 12
+     - 23.484
+     - 26.652
+   * - ``s_axi_arready``
+     - 1
+     - 26.940
+     - 26.940
+   * - ``s_axi_arvalid``
+     - 1
+     - 27.228
+     - 27.228
+   * - ``s_axi_awaddr[0:11]``
+     - 12
+     - 27.516
+     - 30.684
+   * - ``s_axi_awready``
+     - 1
+     - 30.972
+     - 30.972
+   * - ``s_axi_awvalid``
+     - 1
+     - 31.260
+     - 31.260
+   * - ``s_axi_bready``
+     - 1
+     - 31.548
+     - 31.548
+   * - ``s_axi_bresp[0:1]``
+     - 2
+     - 31.836
+     - 32.124
+   * - ``s_axi_bvalid``
+     - 1
+     - 32.412
+     - 32.412
+   * - ``s_axi_rdata[0:20]``
+     - 21
+     - 32.700
+     - 38.460
+   * - ``aclk``
+     - 1
+     - 38.748
+     - 38.748
+   * - ``aresetn``
+     - 1
+     - 39.036
+     - 39.036
+   * - ``s_axi_rdata[21:31]``
+     - 11
+     - 39.324
+     - 42.204
+   * - ``s_axi_rready``
+     - 1
+     - 42.492
+     - 42.492
+   * - ``s_axi_rresp[0:1]``
+     - 2
+     - 42.780
+     - 43.068
+   * - ``s_axi_rvalid``
+     - 1
+     - 43.356
+     - 43.356
+   * - ``s_axi_wdata[0:31]``
+     - 32
+     - 43.644
+     - 52.572
+   * - ``s_axi_wready``
+     - 1
+     - 52.860
+     - 52.860
+   * - ``s_axi_wstrb[0:3]``
+     - 4
+     - 53.148
+     - 54.012
+   * - ``s_axi_wvalid``
+     - 1
+     - 54.300
+     - 54.300
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 19
+     - 40
+     - 8.172
+     - 38.124
+   * - ``scan_en``
+     - 1
+     - 38.892
+     - 38.892
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 20 to 39
+     - 40
+     - 39.660
+     - 69.612
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First x (um)
+     - Last x (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 28
+     - 1.600
+     - 10.800
+     - 9.560
+     - 301.160
+     - 2.151 to 75.609
+   * - ``VSS``
+     - M9
+     - 29
+     - 1.600
+     - 10.800
+     - 4.160
+     - 306.560
+     - 2.151 to 75.609
+
+.. end of pin order
+
+Port budgets
+------------
+
+The port budgets are the outside delays of the functional mode, counted from
+the mean clock arrival at the block's port registers. An input delay is the
+time that the neighbour takes before the block's pin, and an output delay
+the time that it needs after it. The ports themselves are listed in the
+sections of the *Jawor-VCR interface* document that the table names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Interface section
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``rn_`` inputs and outputs
+     - Rename link (north edge)
+     - ``clk``
+     - 445
+     - 445
+   * - ``rs_valid``, ``rs_thread``, ``rs_map``
+     - Restore bus (north edge)
+     - ``clk``
+     -
+     - 555
+   * - ``br_`` inputs, ``br_ready``
+     - Branch link (south edge)
+     - ``clk``
+     - 610
+     - 555
+   * - ``rob_`` inputs, ``rob_ready``
+     - ROB link (south edge)
+     - ``clk``
+     - 500
+     - 500
+   * - ``s_axi_``
+     - Control registers (west edge)
+     - ``aclk``
+     - 890
+     - 890
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Clocks and resets, Scan (east edge)
+     - ``clk``
+     - 555.6
+     - 555.6
+   * - ``aresetn``
+     - Clocks and resets
+     - ``aclk``
+     - 555.6
+     -
+
+Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output
+loaded with 5 fF, and every minimum delay is 0. ``rn_ready`` answers the
+rename inputs of the same cycle, so both rename budgets lie on the path
+between them. The time that the budgets leave inside the block is derived in
+the *Jawor-VCR specification*, section Timing budget. In the ``shift`` mode both clocks run at 10 ns and
+every port has 4000 ps each way.

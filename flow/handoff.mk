@@ -1,0 +1,125 @@
+HANDOFF_DIR = $(BUILD)/handoff
+# the models are named by the kit's corners and written in the flow's timing corners
+HANDOFF_KIT_CORNERS = ss tt ff
+corner_of_ss = slow
+corner_of_tt = typical
+corner_of_ff = fast
+export TYPICAL_LIB_FILES = $(call vt_libs,$(VT_LIST),TT)
+export MACRO_TYPICAL_LIB_FILES = $(MACRO_SLOW_LIB_FILES)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv) \
+  $(foreach corner,$(HANDOFF_KIT_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/$(DESIGN)_*.sdc)))
+
+.PHONY: handoff check-handoff pin-order check-pin-order
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the kit has one set of extraction rules, so the three corners share the parasitics of the final database
+$(HANDOFF_DIR)/$(DESIGN)_ss.spef: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).slow.spef $@
+$(HANDOFF_DIR)/$(DESIGN)_tt.spef: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).spef $@
+$(HANDOFF_DIR)/$(DESIGN)_ff.spef: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).fast.spef $@
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _pg.v) &: $(FINAL_DIR)/$(DESIGN).odb $(FLOW_SCRIPTS)/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(FLOW_SCRIPTS)/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff.log; exit 1; }
+
+# write_timing_model counts the driving cell of the clock port into every arc, so the models are written without
+# the input drivers, which the top's own constraints give
+$(HANDOFF_DIR)/model_constraints.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	@grep -q '^set_driving_cell' $< || { echo "no set_driving_cell line to leave out of $<"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# one session a corner, because with several corners loaded every model gets the slow clock-to-output
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/model_constraints.sdc $(FINAL_DIR)/$(DESIGN).odb \
+  $(FLOW_SCRIPTS)/timing_model.tcl
+	CORNERS=$(corner_of_$*) MODEL_SPEF=$< MODEL_SDC=$(HANDOFF_DIR)/model_constraints.sdc MODEL_LIBRARY=$(DESIGN)_$* MODEL_LIB=$@.new \
+	  $(PNR) $(FLOW_SCRIPTS)/timing_model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(PLACED_DEF) scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< --csv $@
+
+# the abstract against the layout, each model read back with every port, and one arc ordered SS over TT over FF
+HANDOFF_ARC ?= rs_valid clk
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_KIT_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+$(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_liberty.tcl
+	rm -f $@
+	python3 scripts/check_views.py lef $(FINAL_DIR)/$(DESIGN).def $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN) \
+	  --ports $(HANDOFF_DIR)/ports.txt
+	for lib in $(HANDOFF_LIBS); do \
+	  LIBERTY_FILE=$$lib PORT_LIST=$(HANDOFF_DIR)/ports.txt CELL_NAME=$(DESIGN) sta -no_init -no_splash -exit scripts/check_liberty.tcl \
+	    > $$lib.check.log 2>&1; status=$$?; tail -1 $$lib.check.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	python3 scripts/check_views.py arcs $(DESIGN) $(HANDOFF_ARC) $(HANDOFF_LIBS)
+	touch $@
+
+check-handoff: $(HANDOFF_DIR)/checked
+
+# the pin table of the integration notes, from the placed design
+pin-order: $(PLACED_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py $< --update doc/integration.rst
+check-pin-order: $(PLACED_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py $< --check doc/integration.rst
+
+# sign-off from an empty build: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOG = $(BUILD)/signoff.log
+SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-pin-order
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+signoff:
+	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
+	rm -rf $(BUILD)
+	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: the build failed, nothing was judged"; exit 1; fi
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $${step#signoff-}"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $${step#signoff-}"; fi; \
+	done; \
+	echo "signoff: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-build:
+	$(MAKE) --no-print-directory final handoff
+
+# only SIGNOFF PASS counts, not an open verdict
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); echo "$${verdict:-signoff: no verdict in $(SIGNOFF_LOG)}"; \
+	  [ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
+
+# the routed netlist as handed off
+signoff-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
+
+signoff-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+
+# setup and hold at every corner of the routed design, with M1 to M7 capacitance raised
+signoff-raised-cap: $(FINAL_REPORTS)
+	@awk -v corners='$(CORNERS)' '$$1 == "func_raised_cap" && $$3 == "setup_wns" && $$7 == "hold_wns" { \
+	    seen++; print; if ($$4 < 0 || $$8 < 0) failed++ } \
+	  END { wanted = split(corners, list, " "); \
+	    if (seen == wanted && !failed) print "raised capacitance: PASS"; \
+	    else { print "raised capacitance: FAIL, " seen + 0 " of " wanted " corners reported, " failed + 0 " with negative slack"; exit 1 } }' $<
+
+signoff-pin-order: check-pin-order
