@@ -125,7 +125,7 @@ check-floorplan-fails: $(PLACED_DEF)
 	  echo "the floorplan check failed on the damaged design, as it must"
 
 # landing checks, in order, stopping at the first failure
-CI_THREADS ?= 4
+CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
 CI_STEPS = ci-function ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
 .PHONY: ci $(CI_STEPS)
