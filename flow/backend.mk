@@ -46,8 +46,11 @@ $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
 # the macro has no layout of its own, so its cell stays empty in the GDS
 GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeregfile_.*
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def scripts/def_to_gds.py
-	$(PYTHON_EXE) scripts/def_to_gds.py $< $@.new --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) \
+GDS_VARS = TECH_LEF SC_LEF_FILES MACRO_LEF_FILES GDS_FILES GDS_ALLOW_EMPTY
+$(FINAL_DIR)/gds.sha: $(FINAL_DIR)/$(DESIGN).def FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).def scripts/def_to_gds.py,$(GDS_VARS))
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha
+	$(PYTHON_EXE) scripts/def_to_gds.py $(FINAL_DIR)/$(DESIGN).def $@.new --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
 	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 || { tail $(FINAL_DIR)/gds.log; exit 1; }
 	mv $@.new $@
 
