@@ -20,6 +20,7 @@ module vcr_tb;
   localparam int MODE_ALTERNATE = 1;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_SINGLE = 3;
+  localparam int MODE_PATTERN = 4;
 
   // clocks and resets
   logic clk;
@@ -162,6 +163,8 @@ module vcr_tb;
   int rob_delay_min = 0;
   int rob_delay_max = 0;
   int illegal_per_mille = 0;
+  int dirty_per_mille = 450;
+  bit [5:0] dirty_mask = 6'h3f;
 
   // one-shot requests of the directed tests
   bit hook_resolve_offered = 0;
@@ -373,6 +376,54 @@ module vcr_tb;
     d.rn_cfg_arch = 2'($urandom_range(3));
   endfunction
 
+  // a group that dirties a chosen set of map slices, fitted to the valid offers
+  function automatic void fill_pattern(ref port_in_t d, input bit t);
+    bit [5:0] dirty;
+    int nvec = 0;
+    int npred = 0;
+    int vec_room = valid_vec_offers();
+    int pred_room = valid_pred_offers();
+    case ($urandom_range(15))
+      0: dirty = 6'h3f;
+      1: dirty = 6'h00;
+      default: begin
+        for (int k = 0; k < 6; k++)
+          dirty[k] = $urandom_range(999) < dirty_per_mille;
+      end
+    endcase
+    dirty &= dirty_mask;
+    d.rn_valid = 1;
+    d.rn_thread = t;
+    d.rn_ckpt = rn_slot_offer_valid[t] === 1'b1;
+    d.rn_vec_valid = 0;
+    d.rn_pred_valid = 0;
+    d.rn_cfg_valid = 0;
+    d.rn_vec_arch = 30'($urandom);
+    d.rn_pred_arch = 8'($urandom);
+    d.rn_cfg_arch = 2'($urandom);
+    for (int k = 0; k < 4; k++) begin
+      if (dirty[k] && nvec < vec_room) begin
+        d.rn_vec_valid[nvec] = 1;
+        d.rn_vec_arch[5*nvec +: 5] = 5'(8 * k + $urandom_range(7));
+        nvec++;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (!dirty[4 + k])
+        continue;
+      if (npred < pred_room && ($urandom_range(3) != 0 || d.rn_cfg_valid || rn_cfg_offer_valid[t] !== 1'b1)) begin
+        d.rn_pred_valid[npred] = 1;
+        d.rn_pred_arch[4*npred +: 4] = 4'(8 * k + $urandom_range(7));
+        npred++;
+      end else if (!d.rn_cfg_valid && rn_cfg_offer_valid[t] === 1'b1) begin
+        d.rn_cfg_valid = 1;
+        d.rn_cfg_arch = 2'(2 * k + $urandom_range(1));
+      end
+    end
+    if (!d.rn_ckpt && nvec == 0 && npred == 0 && !d.rn_cfg_valid)
+      d.rn_valid = 0;
+  endfunction
+
   function automatic void make_rename(ref port_in_t d, input int cycle);
     int t;
     int nvec;
@@ -383,6 +434,13 @@ module vcr_tb;
       return;
     if (rn_idle_per_mille > 0 && $urandom_range(999) < rn_idle_per_mille)
       return;
+    if (rn_mode == MODE_PATTERN) begin
+      t = $urandom_range(1);
+      if (!rn_threads[t])
+        t ^= 1;
+      fill_pattern(d, t);
+      return;
+    end
     if (rn_mode == MODE_SINGLE) begin
       t = rn_threads[1] && !rn_threads[0];
     end else begin
@@ -1130,9 +1188,9 @@ module vcr_tb;
     cycles(12 + model.releasable_count(0) + model.releasable_count(1));
     model.settle();
     if (trace_from < 0)
-      $display("quiet %s at %0d: live %0d %0d groups %0d %0d free %0d %0d %0d rob %0d", label, model.cycle, model.live[0].size(),
-               model.live[1].size(), model.groups[0].size(), model.groups[1].size(), model.free_vec(), model.free_pred(),
-               model.free_cfg(), rob_enable);
+      $display("quiet %s at %0d: live %0d %0d groups %0d %0d free %0d %0d %0d rob %0d restores %0d", label, model.cycle,
+               model.live[0].size(), model.live[1].size(), model.groups[0].size(), model.groups[1].size(), model.free_vec(),
+               model.free_pred(), model.free_cfg(), rob_enable, model.restore_count);
     check_idle_offers(label);
     check_registers(label);
     rn_mode = saved_rn;
@@ -1288,6 +1346,174 @@ module vcr_tb;
     $finish;
   endtask
 
+  // pattern groups until neither thread is offered a slot
+  task automatic fill_pool(input bit [1:0] threads);
+    int idle = 0;
+    rn_mode = MODE_PATTERN;
+    rn_threads = threads;
+    for (int k = 0; k < 4 * pool && idle < 4; k++) begin
+      cycles(1);
+      idle = (last_seen.slot_offer_valid & threads) == 0 ? idle + 1 : 0;
+    end
+    rn_mode = MODE_OFF;
+    cycles(4);
+    if (trace_from < 0)
+      $display("filled at %0d: live %0d %0d", model.cycle, model.live[0].size(), model.live[1].size());
+  endtask
+
+  // mispredict every unresolved checkpoint, youngest first and threads interleaved, so that each one is restored
+  task automatic restore_descending();
+    checkpoint_record order[2][$];
+    int saved_rn = rn_mode;
+    bit saved_br = br_enable;
+    int saved_illegal = illegal_per_mille;
+    rn_mode = MODE_OFF;
+    br_enable = 0;
+    illegal_per_mille = 0;
+    cycles(4);
+    wait_recovery(0);
+    wait_recovery(1);
+    for (int t = 0; t < 2; t++)
+      for (int k = model.live[t].size() - 1; k >= 0; k--)
+        if (!model.live[t][k].resolved && !model.live[t][k].mispredicted)
+          order[t].push_back(model.live[t][k]);
+    for (int k = 0; k < order[0].size() || k < order[1].size(); k++)
+      for (int t = 0; t < 2; t++)
+        if (k < order[t].size())
+          send_resolution(t, order[t][k].slot, 1);
+    wait_recovery(0);
+    wait_recovery(1);
+    rn_mode = saved_rn;
+    br_enable = saved_br;
+    illegal_per_mille = saved_illegal;
+  endtask
+
+  // full pool, in-order releases that hand rows over, walks in the middle, refills, then every checkpoint restored
+  task automatic row_round(input string label, input int dirty, input bit [5:0] mask);
+    checkpoint_record oldest[$];
+    traffic_off();
+    rob_enable = 1;
+    rob_threads = 2'b11;
+    rob_delay_min = 2;
+    rob_delay_max = 6;
+    dirty_per_mille = dirty;
+    dirty_mask = mask;
+    fill_pool(2'b11);
+    for (int k = 0; k < 16; k++)
+      for (int t = 0; t < 2; t++)
+        if (k < model.live[t].size() && !model.live[t][k].resolved && !model.live[t][k].mispredicted)
+          oldest.push_back(model.live[t][k]);
+    foreach (oldest[k])
+      send_resolution(oldest[k].thread, oldest[k].slot, 0);
+    fill_pool(2'b11);
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < 2; t++) begin
+        int size = model.live[t].size();
+        int k = size > 2 ? $urandom_range(size - 2, 1) : 0;
+        if (k > 0 && !model.live[t][k].resolved && !model.live[t][k].mispredicted)
+          send_resolution(t, model.live[t][k].slot, 1);
+      end
+      wait_recovery(0);
+      wait_recovery(1);
+      fill_pool(round == 1 ? 2'b10 : 2'b01);
+      fill_pool(2'b11);
+    end
+    restore_descending();
+    dirty_mask = 6'h3f;
+    quiet_check(label);
+  endtask
+
+  // every checkpoint owns its first vector row, one thread releases all of its own in order while the other
+  // keeps its rows, and the freed rows are taken again before everything is restored
+  task automatic release_sweep(input string label, input bit thread, input int dirty);
+    checkpoint_record order[$];
+    traffic_off();
+    rob_enable = 1;
+    rob_threads = 2'b11;
+    rob_delay_min = 2;
+    rob_delay_max = 6;
+    dirty_per_mille = dirty;
+    dirty_mask = 6'h01;
+    fill_pool(2'b11);
+    foreach (model.live[thread][k])
+      if (!model.live[thread][k].resolved && !model.live[thread][k].mispredicted)
+        order.push_back(model.live[thread][k]);
+    foreach (order[k])
+      send_resolution(thread, order[k].slot, 0);
+    cycles(8);
+    dirty_per_mille = 1000;
+    fill_pool(thread ? 2'b10 : 2'b01);
+    dirty_mask = 6'h3f;
+    dirty_per_mille = 450;
+    restore_descending();
+    quiet_check(label);
+  endtask
+
+  // sustained traffic at a full pool: slots and rows are released in order, reused and restored
+  task automatic churn(input string label, input int length, input int dirty, input int mispredicts);
+    traffic_off();
+    rob_enable = 1;
+    rob_threads = 2'b11;
+    rob_delay_min = 2;
+    rob_delay_max = 8;
+    br_enable = 1;
+    br_threads = 2'b11;
+    br_delay_min = 2 * pool - 80;
+    br_delay_max = 2 * pool;
+    mispredict_every = 0;
+    mispredict_per_mille = mispredicts;
+    dirty_per_mille = dirty;
+    rn_mode = MODE_PATTERN;
+    rn_threads = 2'b11;
+    cycles(length);
+    restore_descending();
+    quiet_check(label);
+  endtask
+
+  // with both threads releasable the releases alternate, so the live counts never drift apart
+  task automatic release_turns(input int count);
+    group_record g;
+    bit [31:0] value;
+    int samples = 0;
+    int between = 0;
+    bit draining = 1;
+    traffic_off();
+    rob_enable = 1;
+    resolve_all();
+    quiet_check("before the release turns");
+    for (int k = 0; k < count; k++) begin
+      send_group(0, 1, 0, 0, 1, g);
+      send_group(1, 1, 0, 0, 1, g);
+    end
+    cycles(4);
+    for (int k = 1; k < count; k++)
+      for (int t = 0; t < 2; t++)
+        send_resolution(t, model.live[t][k].slot, 0);
+    fork
+      begin
+        send_resolution(0, model.live[0][0].slot, 0);
+        send_resolution(1, model.live[1][0].slot, 0);
+        cycles(2 * count + 8);
+        draining = 0;
+      end
+      while (draining) begin
+        int live0;
+        int live1;
+        read_reg(ADDR_LIVE, value);
+        live0 = value[7:0];
+        live1 = value[23:16];
+        samples++;
+        if (live0 > 0 && live0 < count && live1 > 0 && live1 < count)
+          between++;
+        if (live0 > live1 + 2 || live1 > live0 + 2)
+          bench_fail($sformatf("LIVE reads %0d and %0d while both threads release, the releases do not alternate", live0, live1));
+      end
+    join
+    if (between < 2)
+      bench_fail($sformatf("only %0d of %0d LIVE reads fell inside the drain", between, samples));
+    quiet_check("release turns");
+  endtask
+
   // tests
   task automatic test_workload();
     int start_groups;
@@ -1336,6 +1562,7 @@ module vcr_tb;
     rn_threads = 2'b10;
     cycles(300);
     quiet_check("single thread 1");
+    release_turns(30);
   endtask
 
   task automatic test_exhaust();
@@ -1515,6 +1742,17 @@ module vcr_tb;
         model.live[t][k].resolve_due = model.cycle + k;
     cycles(3 * pool);
     quiet_check("exhaust end");
+
+    // map rows allocated, shared, handed over and freed at a full pool
+    row_round("row round 0", 450, 6'h3f);
+    row_round("rows of the first predicate slice", 700, 6'h1f);
+    row_round("rows of the second predicate slice", 700, 6'h2f);
+    row_round("rows of the first vector slice", 800, 6'h31);
+    row_round("row round 4", 250, 6'h3f);
+    for (int k = 0; k < 10; k++)
+      release_sweep($sformatf("in-order releases of thread %0d, round %0d", k % 2, k / 2), k % 2, 1000 - 100 * (k / 2));
+    for (int k = 0; k < 4; k++)
+      churn($sformatf("churn %0d", k), 500, 450, 40);
   endtask
 
   task automatic resolve_all();
@@ -1721,6 +1959,10 @@ module vcr_tb;
       bench_fail("the group presented again was refused");
     quiet_check("group presented again");
     resolve_all();
+
+    // clean slices that share rows
+    row_round("shared rows", 150, 6'h3f);
+    churn("churn with shared rows", 1000, 200, 60);
 
     // everything at once
     traffic_random(120, 0);
@@ -2206,6 +2448,7 @@ module vcr_tb;
         core_reset(9 + $urandom_range(4));
         cycles(20);
       end
+      restore_descending();
       quiet_check($sformatf("random round %0d", round));
     end
   endtask
