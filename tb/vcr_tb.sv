@@ -1449,6 +1449,75 @@ module vcr_tb;
     quiet_check(label);
   endtask
 
+  // predicate registers 8 to 15 and configuration registers 2 and 3, the slice of the last map macro
+  function automatic bit [63:0] last_slice(bit [383:0] map);
+    return {map[383:376], map[367:312]};
+  endfunction
+
+  function automatic bit shares_last_slice(bit t, int k);
+    return last_slice(model.live[t][k].map) == last_slice(model.live[t][k - 1].map);
+  endfunction
+
+  // every slot in turn is squashed while its last slice shares a row with its two older neighbours. New checkpoints
+  // that change the slice then take the free rows before everything is restored, so a shared row that the walk
+  // frees shows in the restore of the oldest sharer.
+  task automatic shared_row_sweep(input string label, input int rounds);
+    bit squashed[int];
+    group_record g;
+    int round;
+    traffic_off();
+    rob_enable = 1;
+    rob_threads = 2'b11;
+    rob_delay_min = 2;
+    rob_delay_max = 6;
+    dirty_mask = 6'h20;
+    resolve_all();
+    quiet_check({label, " start"});
+    for (round = 0; round < rounds && squashed.size() < pool; round++) begin
+      bit t = round % 2;
+      checkpoint_record picks[$];
+
+      // low slots come back behind two checkpoints of thread t
+      for (int k = 0; k < round % 4; k++)
+        send_group(!t, 0, 0, 0, 1, g);
+      for (int k = 0; k < 2; k++)
+        send_group(t, 0, 0, 0, 1, g);
+      cycles(4);
+      foreach (model.live[!t][k])
+        send_resolution(!t, model.live[!t][k].slot, 0);
+      cycles(8);
+
+      dirty_per_mille = 300;
+      fill_pool(2'b11);
+      for (int th = 0; th < 2; th++) begin
+        int pick = -1;
+        for (int k = 2; k < model.live[th].size(); k++)
+          if (shares_last_slice(th, k) && shares_last_slice(th, k - 1) &&
+              (pick < 0 || (squashed.exists(model.live[th][pick].slot) && !squashed.exists(model.live[th][k].slot))))
+            pick = k;
+        if (pick >= 0) begin
+          squashed[model.live[th][pick].slot] = 1;
+          picks.push_back(model.live[th][pick - 1]);
+        end
+      end
+      foreach (picks[k])
+        send_resolution(picks[k].thread, picks[k].slot, 1);
+      wait_recovery(0);
+      wait_recovery(1);
+
+      dirty_per_mille = 1000;
+      fill_pool(2'b11);
+      restore_descending();
+      cycles(16);
+      if (round % 16 == 15)
+        quiet_check($sformatf("%s, round %0d", label, round));
+    end
+    $display("%s: %0d of %0d slots in %0d rounds", label, squashed.size(), pool, round);
+    dirty_mask = 6'h3f;
+    dirty_per_mille = 450;
+    quiet_check(label);
+  endtask
+
   // sustained traffic at a full pool: slots and rows are released in order, reused and restored
   task automatic churn(input string label, input int length, input int dirty, input int mispredicts);
     traffic_off();
@@ -1963,6 +2032,7 @@ module vcr_tb;
     // clean slices that share rows
     row_round("shared rows", 150, 6'h3f);
     churn("churn with shared rows", 1000, 200, 60);
+    shared_row_sweep("squashed checkpoints with shared rows", 2 * pool);
 
     // everything at once
     traffic_random(120, 0);
@@ -2492,7 +2562,7 @@ module vcr_tb;
     real watchdog_period;
     if (!$value$plusargs("period_ns=%f", watchdog_period))
       watchdog_period = 1.1111;
-    #(watchdog_period * 40000.0 + 100.0);
+    #(watchdog_period * 60000.0 + 100.0);
     $display("ERROR watchdog: test %s still running at cycle %0d", test_name, model.cycle);
     $display("BENCH FAIL: watchdog");
     $finish;
