@@ -143,7 +143,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)/ci-function
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/ci-function
 ci-global:
 	$(MAKE) --no-print-directory global PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
 ci-equiv:
