@@ -79,7 +79,8 @@ check-pin-order: $(PLACED_DEF) scripts/pin_order.py
 
 # sign-off from an empty build: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-pin-order
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
@@ -100,7 +101,7 @@ signoff-build:
 
 # only SIGNOFF PASS counts, not an open verdict
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); echo "$${verdict:-signoff: no verdict in $(SIGNOFF_LOG)}"; \
 	  [ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
 
