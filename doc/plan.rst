@@ -586,9 +586,14 @@ corrects the planned size, not ``POOL``.
 First synthesis count
 ~~~~~~~~~~~~~~~~~~~~~
 
-This subsection records the first synthesis at ``POOL`` = 128 and the
-``POOL`` setting that follows from it. The synthesis has not been run, and
-``POOL`` stays at 128 until it has.
+The first synthesis of the whole RTL at ``POOL`` = 128 gave 62,546 cells, of
+which 16,082 were registers, about 25% above the planned 50,000 cells and
+3,000 registers above the planned 12,900. Each slot costs about 240 cells,
+more than estimated above, mostly in the pointer table and the pool's age
+order links. ``POOL`` = 96, the lowest accepted value, gives 55,266 cells
+and 13,554 registers, the nearest to the plan. The planned size is therefore
+corrected to about 55,000 cells. At 128 slots the registers would also need
+chains of 411 flops on 39 chains, over the limit of 400.
 
 .. list-table::
    :header-rows: 1
@@ -596,15 +601,20 @@ This subsection records the first synthesis at ``POOL`` = 128 and the
    * - Figure
      - Value
    * - Cells at ``POOL`` = 128
-     - not run
-   * - Flops at ``POOL`` = 128
-     - not run
+     - 62,546
+   * - Registers at ``POOL`` = 128
+     - 16,082
    * - Cell area at ``POOL`` = 128
-     - not run
+     - 11,838 um2 (synthesis estimate)
+   * - Cells at ``POOL`` = 96
+     - 55,266
+   * - Registers at ``POOL`` = 96
+     - 13,554
    * - ``POOL`` setting
-     - 128 (planned)
+     - 96
    * - Reason
-     - not run
+     - Nearest to the planned cell count in the accepted range, and chains
+       of at most 346 flops
 
 Core and die
 ~~~~~~~~~~~~
@@ -620,6 +630,11 @@ The 8,000 um2 is a low estimate. The 13,900 scan flops alone (``SDFHx1``, 1.35 u
 13,900 x 0.3645 = 5,070 um2, which leaves 0.081 um2 for each of the other 36,000
 cells. At 0.1 um2 a logic cell the cells take about 8,700 um2 and the core
 about 23,200 um2. The outline is derived again from the first synthesis's cell area.
+
+At ``POOL`` = 96 the flow sizes the core from the synthesized netlist at
+52%: the core is 306.72 um by 73.44 um (22,526 um2) and the die 311.04 um by
+77.76 um, with the 2.16 um margin. After placement the utilization is
+about 55%, and 57% after the clock tree, hold repair and routing.
 
 Pins
 ~~~~
@@ -889,3 +904,10 @@ DRC and LVS. Its goals hold the rename rate to at least 0.95 groups a cycle,
 the restore to at most 6 cycles and the macro area to the twelve macros. CI
 runs the testbench, the flow through global placement with its equivalence
 check, and the early constraint check on every landing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 698dfff, after the first whole sign-off run of
+the layout passed on it. A later change to the RTL needs its reason from a
+report, a review finding or a failing test.

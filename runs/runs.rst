@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+in ps at the SS corner with the 5% derate and 33 ps setup and 8 ps hold
+uncertainty, ideal clocks before the clock tree. Area is standard-cell area
+without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS setup
+     - TNS setup
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - before f44a25d
+     - synthesis
+     - -539 (estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 11,773
+     - ``r01-first-synthesis.rst``
+   * - r02
+     - a1ec782
+     - detailed placement
+     - +54.7 (aclk), +78.8 (clk)
+     - 0
+     - -5.5
+     - not run
+     - not run
+     - 8,762
+     - ``r02-placement.rst``
+   * - r03
+     - 43bc114
+     - GDS, sign-off without the function group
+     - +55.3 (sign-off, func SS)
+     - 0
+     - +7.2 (sign-off, func FF)
+     - 35 edges over derated capacity, none short
+     - 181,282 (GDS merge fault)
+     - 9,759
+     - ``r03-first-route.rst``
+   * - r04
+     - 54304b7
+     - GDS
+     - +26.9 (flow, func SS)
+     - 0
+     - +5.4 (flow, func FF)
+     - 29 edges over derated capacity, none short
+     - 0 beyond the stock markers
+     - 9,520 (with taps)
+     - ``r04-gds-and-rtl-fixes.rst``
+   * - r05
+     - 1157d4a
+     - whole sign-off, SIGNOFF PASS
+     - +64.5 (sign-off, func SS)
+     - 0
+     - +5.0 (sign-off, func FF)
+     - 29 edges over derated capacity, none short
+     - 0 beyond the stock markers
+     - 9,426
+     - ``r05-signoff.rst``
