@@ -82,7 +82,8 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
-SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-pin-order
+SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
+  signoff-pin-order
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
@@ -97,7 +98,7 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-build:
-	$(MAKE) --no-print-directory final handoff
+	$(MAKE) --no-print-directory final handoff reports
 
 # only SIGNOFF PASS counts, not an open verdict
 signoff-command:
@@ -122,5 +123,8 @@ signoff-raised-cap: $(FINAL_REPORTS)
 	  END { wanted = split(corners, list, " "); \
 	    if (seen == wanted && !failed) print "raised capacitance: PASS"; \
 	    else { print "raised capacitance: FAIL, " seen + 0 " of " wanted " corners reported, " failed + 0 " with negative slack"; exit 1 } }' $<
+
+signoff-targets:
+	$(MAKE) --no-print-directory check-targets check-targets-fails
 
 signoff-pin-order: check-pin-order

@@ -56,7 +56,10 @@ The project's own scripts passed: the scan shift through all 40 chains on
 the hand-off netlist, the four-state run on the RTL and the netlist, the
 floorplan and scan check, setup and hold at M1 to M7 capacitance +12%
 (+21.3 ps setup at SS, +5.1 ps hold at FF), and the pin order of the
-integration notes against the placed DEF.
+integration notes against the placed DEF. The check of the SLVT share
+(5.1%, at most 32%), the banned-class share (0.52%, under 8%) and the port
+register skew (11.3 ps, at most 20 ps) was added to ``make signoff`` after
+this run and passed on its build.
 
 The figures were written to ``runs/signoff.csv`` for the record check of
 later runs. Eight mutants survive, within the bars: seven in the row finders

@@ -98,3 +98,17 @@ four-state-patched: $(VT_CELL_MODELS) $(RESET_PATCH)
 	@if [ "$$(cat $(FOUR_STATE_DIR)/patched/status)" != 0 ] && grep -q 'four-state: FAIL, [1-9][0-9]* unknown values' $(FOUR_STATE_DIR)/patched/sim.log; then \
 	    echo "four-state on the patched RTL: fails as it must"; \
 	  else echo "four-state on the patched RTL: not caught"; exit 1; fi
+
+# cell classes after placement and port register skew after the tree, against the specification's and the plan's limits
+TARGET_CHECK = python3 scripts/check_targets.py $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt
+.PHONY: check-targets check-targets-fails
+check-targets: $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt
+	$(TARGET_CHECK)
+
+# the check must fail on a copy of the placement summary with SLVT at 40%
+check-targets-fails: $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt
+	@mkdir -p $(BUILD)/tests/targets
+	sed 's/^slvt_pct .*/slvt_pct 40.0/' $(BUILD)/reports/summary.txt > $(BUILD)/tests/targets/summary.txt
+	@if python3 scripts/check_targets.py $(BUILD)/tests/targets/summary.txt $(FINAL_DIR)/reports/summary.txt; then \
+	  echo "the target check passed an SLVT share of 40%"; exit 1; fi; \
+	  echo "the target check failed on the damaged summary, as it must"
