@@ -112,3 +112,9 @@ min = 0.95
 [[goal]]
 figure = "bench_restore_cycles"
 max = 6
+
+# outline at RTL freeze: die 311.04 x 77.76 um (4:1), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24180.0
+max = 24190.0
