@@ -6,11 +6,11 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/eco/$(DESIGN).odb
 
-CTS_VARS = CORNERS MACRO_MASTER CTS_WIRE_LAYER CTS_MACRO_LEAD CTS_MAX_SKEW CTS_BUF_LIST CTS_DELAY_BUFFER CTS_ACLK_TOLERANCE \
-  PORT_REGISTER_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
+CTS_VARS = CORNERS MACRO_MASTER CTS_WIRE_LAYER CTS_MACRO_LEAD CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES \
+  SCAN_CHAIN_LIMIT SCAN_FLOP CTS_MAX_SKEW CTS_BUF_LIST CTS_DELAY_BUFFER CTS_ACLK_TOLERANCE PORT_REGISTER_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/detail/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_reports.tcl \
-	  $(wildcard $(TOOL_HOOKS)/clock_tree.tcl),$(CTS_VARS))
+	  $(FLOW_SCRIPTS)/scan_chains.tcl $(wildcard $(TOOL_HOOKS)/clock_tree.tcl),$(CTS_VARS))
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 
@@ -31,9 +31,10 @@ $(BUILD)/fill/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/fill/$(DESIGN).odb: $(BUILD)/fill/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/fill.tcl > $(BUILD)/fill/fill.log 2>&1 || { tail -30 $(BUILD)/fill/fill.log; exit 1; }
 
-ECO_VARS = CORNERS RCX_RULES ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
+ECO_VARS = CORNERS RCX_RULES ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES
 $(BUILD)/eco/inputs.sha: $(BUILD)/fill/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/fill/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/routed.tcl,$(ECO_VARS))
+	$(call stamp,$(BUILD)/fill/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/routed.tcl \
+	  $(FLOW_SCRIPTS)/clock_reports.tcl,$(ECO_VARS))
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 

@@ -81,7 +81,13 @@ export MACRO_MASTER ?= fakeregfile_128x64
 
 # clock tree
 export CTS_WIRE_LAYER ?= M5
+# the macro clocks are built to lead their flops by CTS_MACRO_LEAD at the slow corner, and each macro's clock
+# gate is then sized to bring the lead into the planned band at both corners
 export CTS_MACRO_LEAD ?= 45
+# the band aimed at lies 1 ps inside the planned 20 to 30 ps, for the drift of the last routing
+export CTS_MACRO_LEAD_MIN ?= 21
+export CTS_MACRO_LEAD_MAX ?= 29
+export CTS_MACRO_GATES ?= $(foreach size,x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC,$(foreach vt,R L SL,ICG$(size)_ASAP7_75t_$(vt)))
 export CTS_MAX_SKEW ?= 20
 # LVT clock buffers keep the insertion delay, and with it the derated share of every port budget, near 300 ps
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

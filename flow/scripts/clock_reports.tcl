@@ -101,34 +101,114 @@ proc report_port_registers {scenes limit {stream stdout}} {
   return $worst
 }
 
-# each macro clock against the flops that feed that port of the macro
-proc report_macro_clocks {scenes {stream stdout}} {
+# each macro clock pin with the flops that feed that port of the macro
+proc macro_clock_feeds {} {
   set block [ord::get_db_block]
+  set feeds {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} continue
+    foreach {clock_pin prefix} {rclk r wclk w} {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $name ne $clock_pin && [string index $name 0] eq $prefix} { lappend nets [$iterm getNet] }
+      }
+      set feeding [flops_through_logic $nets back]
+      if {![llength $feeding]} continue
+      lappend feeds [list [$inst getName] $clock_pin $feeding]
+    }
+  }
+  return $feeds
+}
+
+# how far each macro clock arrives ahead of the mean of its feeding flops
+proc macro_clock_lead {feed scene} {
+  lassign $feed name clock_pin feeding
+  set pin [get_pins -of_objects [get_cells $name] -filter "name == $clock_pin"]
+  set macro_arrival [clock_arrival $pin $scene]
+  set flop_arrival [mean [lmap flop $feeding { clock_arrival [clock_pin_of $flop] $scene }]]
+  list $macro_arrival $flop_arrival [expr {$flop_arrival - $macro_arrival}]
+}
+
+proc report_macro_clocks {scenes {stream stdout}} {
   set worst_early 1e9
   set worst_late -1e9
+  set feeds [macro_clock_feeds]
   puts $stream [format "%-8s %10s %10s %8s %6s  %s" scene clock_ps flops_ps lead_ps flops pin]
   foreach scene $scenes {
-    foreach inst [$block getInsts] {
-      if {![is_macro $inst]} continue
-      foreach {clock_pin prefix} {rclk r wclk w} {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-          set name [[$iterm getMTerm] getName]
-          if {[$iterm isInputSignal] && $name ne $clock_pin && [string index $name 0] eq $prefix} { lappend nets [$iterm getNet] }
-        }
-        set feeding [flops_through_logic $nets back]
-        if {![llength $feeding]} continue
-        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $clock_pin"]
-        set macro_arrival [clock_arrival $pin $scene]
-        set flop_arrival [mean [lmap name $feeding { clock_arrival [clock_pin_of $name] $scene }]]
-        set lead [expr {$flop_arrival - $macro_arrival}]
-        set worst_early [expr {min($worst_early, $lead)}]
-        set worst_late [expr {max($worst_late, $lead)}]
-        puts $stream [format "%-8s %10.1f %10.1f %8.1f %6d  %s/%s" $scene $macro_arrival $flop_arrival $lead [llength $feeding] \
-          [$inst getName] $clock_pin]
-      }
+    foreach feed $feeds {
+      lassign [macro_clock_lead $feed $scene] macro_arrival flop_arrival lead
+      set worst_early [expr {min($worst_early, $lead)}]
+      set worst_late [expr {max($worst_late, $lead)}]
+      puts $stream [format "%-8s %10.1f %10.1f %8.1f %6d  %s/%s" $scene $macro_arrival $flop_arrival $lead \
+        [llength [lindex $feed 2]] [lindex $feed 0] [lindex $feed 1]]
     }
   }
   puts $stream [format "macro clocks lead their feeding flops by %.1f to %.1f ps" $worst_early $worst_late]
   list $worst_early $worst_late
+}
+
+# The macro clock pins load their clock gates heavily, so the gate's size and threshold voltage set most of the
+# macro clock's delay, and a smaller or slower gate adds more of it at the slow corner than at the fast one. Each gate gets the size that
+# brings its macro clock's lead over the macro's own feeding flops into the planned band at both corners, or
+# nearest to it, and then nearest the band's centre.
+# Placed wires are estimated again after each swap, and routed ones keep their extracted values.
+proc size_macro_clock_gates {estimate} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set band_centre [expr {($::env(CTS_MACRO_LEAD_MIN) + $::env(CTS_MACRO_LEAD_MAX)) / 2.0}]
+  set swapped 0
+  foreach feed [macro_clock_feeds] {
+    lassign $feed name clock_pin
+    set macro_pin [[$block findInst $name] findITerm $clock_pin]
+    set net [$macro_pin getNet]
+    set gate [net_driver $net]
+
+    # a tree buffer between the gate and the macro is taken out, so that the gate alone drives the pin
+    if {$gate ne "" && ![is_clock_gate $gate] && [llength [$net getITerms]] == 2} {
+      if {!$estimate} { fail "$name/$clock_pin is driven by [$gate getName] on a routed net" }
+      set gate_net [[lindex [lmap iterm [$gate getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+      $macro_pin disconnect
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+      $macro_pin connect $gate_net
+      set net $gate_net
+      set gate [net_driver $net]
+    }
+    if {$gate eq "" || ![is_clock_gate $gate]} { fail "$name/$clock_pin is not driven by a clock gate" }
+
+    unset_dont_touch [get_cells [$gate getName]]
+    set before [$gate getMaster]
+    set best ""
+    foreach candidate $::env(CTS_MACRO_GATES) {
+      set master [$db findMaster $candidate]
+      if {$master eq "NULL" || ![$gate swapMaster $master]} { fail "no clock gate $candidate to swap in" }
+      if {$estimate} { estimate_parasitics -placement }
+      set fast [lindex [macro_clock_lead $feed fast] 2]
+      set slow [lindex [macro_clock_lead $feed slow] 2]
+      set outside 0.0
+      foreach lead [list $fast $slow] {
+        set outside [expr {max($outside, $::env(CTS_MACRO_LEAD_MIN) - $lead, $lead - $::env(CTS_MACRO_LEAD_MAX))}]
+      }
+      set distance [list $outside [expr {max(abs($fast - $band_centre), abs($slow - $band_centre))}]]
+      if {$best eq "" || [lindex $distance 0] < [lindex $best 1 0] ||
+          ([lindex $distance 0] == [lindex $best 1 0] && [lindex $distance 1] < [lindex $best 1 1])} {
+        set best [list $master $distance $fast $slow]
+      }
+    }
+    lassign $best master distance fast slow
+    $gate swapMaster $master
+    if {$master ne $before} { incr swapped }
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "clock gates: %s/%s leads by %.1f ps at the fast corner and %.1f ps at the slow one with %s" \
+      $name $clock_pin $fast $slow [$master getName]]
+  }
+  return $swapped
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }

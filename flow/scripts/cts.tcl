@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/clock_reports.tcl
+source $::env(FLOW_SCRIPTS)/scan_chains.tcl
 load_design detail
 free_scan_enable
 
@@ -38,6 +39,11 @@ while {1} {
   estimate_parasitics -placement
 }
 puts [format "cts: %d buffers ahead of the aclk tree, %.1f ps short of clk at the slow corner" $added $shortfall]
+
+size_macro_clock_gates 1
+estimate_parasitics -placement
+
+restitch_chains $::env(SCAN_CHAIN_LIMIT)
 detailed_placement
 estimate_parasitics -placement
 

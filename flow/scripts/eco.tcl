@@ -1,30 +1,37 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/routed.tcl
+source $::env(FLOW_SCRIPTS)/clock_reports.tcl
 load_clocked_design fill
 set out $::env(BUILD)/eco
 file mkdir $out
 set block [ord::get_db_block]
 
+# the cells and the pins of every net as routed
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
 read_routed_parasitics $out/before.spef
+
+# the placed estimate of the short macro clock nets is coarse, so the macro clock gates are sized again on
+# the extracted wires
+set swapped [size_macro_clock_gates 0]
+puts "eco: $swapped macro clock gates resized"
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(HOLD_SLACK_MARGIN)} {
+if {!$swapped && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(HOLD_SLACK_MARGIN)} {
   puts "eco: nothing to repair"
   file copy -force $::env(BUILD)/route/drc.rpt $out/drc.rpt
 } else {
-  # the cells and the pins of every net as routed
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set pins {}
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-  }
-
   remove_fillers
   global_route -start_incremental
   repair_design
