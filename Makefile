@@ -166,3 +166,5 @@ FORCE:
 include flow/backend.mk
 include scripts/verify.mk
 include flow/handoff.mk
+include scripts/paths.mk
+include scripts/picture.mk
