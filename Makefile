@@ -127,7 +127,7 @@ check-floorplan-fails: $(PLACED_DEF)
 # landing checks, in order, stopping at the first failure
 CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
-CI_STEPS = ci-function ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
+CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; left=""; \
@@ -144,6 +144,8 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/ci-function
+ci-assertions:
+	$(MAKE) --no-print-directory bench-assertions bench-assertions-fail
 ci-global:
 	$(MAKE) --no-print-directory global PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
 ci-equiv:

@@ -83,7 +83,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
-  signoff-pin-order
+  signoff-pin-order signoff-assertions
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
@@ -128,3 +128,7 @@ signoff-targets:
 	$(MAKE) --no-print-directory check-targets check-targets-fails
 
 signoff-pin-order: check-pin-order
+
+# the assertions on the design's inside, which the sign-off bench may not reach, on every run and on their bad inputs
+signoff-assertions:
+	$(MAKE) --no-print-directory bench-assertions bench-assertions-fail

@@ -112,3 +112,53 @@ check-targets-fails: $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.t
 	@if python3 scripts/check_targets.py $(BUILD)/tests/targets/summary.txt $(FINAL_DIR)/reports/summary.txt; then \
 	  echo "the target check passed an SLVT share of 40%"; exit 1; fi; \
 	  echo "the target check failed on the damaged summary, as it must"
+
+# testbench assertions, each seen to fire on a patched copy of the RTL while the intact RTL passes. A case names
+# its run and the assertions that must fail in its 'Run:' and 'Expect:' lines.
+BENCH_CHECK_DIR ?= $(BUILD)/bench_checks
+BENCH_CASES ?= $(wildcard tests/cases/bench_*.patch)
+BENCH_FILES = model/vcr_model.sv tb/vcr_tb.sv tb/vcr_assertions.sv
+BENCH_LIBRARY = model/fakeregfile_128x64.sv $(CELL_MODELS)
+BENCH_PERIOD_NS = 1.1111
+
+# $(call bench_run,rtl folder,plusargs,log)
+bench_run = $(call simulate,vcr_tb,$(1),$(BENCH_LIBRARY) $(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD_NS),$(3))
+
+# every run of the bench on the RTL with the assertions bound, as design.json lists the runs
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: bench-assertions bench-assertions-fail
+bench-assertions:
+	@rm -rf $(BENCH_CHECK_DIR)/runs && mkdir -p $(BENCH_CHECK_DIR)/runs
+	@$(BENCH_RUNS) > $(BENCH_CHECK_DIR)/runs/plusargs.txt
+	@failed=0; \
+	while read plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); log=$(BENCH_CHECK_DIR)/runs/$$name.log; \
+	  $(call bench_run,.,$$plusargs,$$log) < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$name: BENCH PASS"; \
+	  else echo "$$name: fails (exit $$status), see $$log"; grep -m 5 -E 'assertion|ERROR' $$log; failed=1; fi; \
+	done < $(BENCH_CHECK_DIR)/runs/plusargs.txt; \
+	if [ $$failed -eq 0 ]; then echo "bench with assertions: PASS"; else echo "bench with assertions: FAIL"; exit 1; fi
+
+bench-assertions-fail:
+	@rm -rf $(BENCH_CHECK_DIR)/cases && mkdir -p $(BENCH_CHECK_DIR)/cases/intact
+	@cp --parents $(RTL_FILES) $(BENCH_CHECK_DIR)/cases/intact
+	@failed=0; \
+	for run in $$(sed -n 's/^Run: //p' $(BENCH_CASES) | sort -u); do \
+	  log=$(BENCH_CHECK_DIR)/cases/intact/$$run.log; \
+	  $(call bench_run,$(BENCH_CHECK_DIR)/cases/intact,+test=$$run,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "intact RTL, test=$$run: BENCH PASS"; \
+	  else echo "intact RTL, test=$$run: fails (exit $$status), see $$log"; failed=1; fi; \
+	done; \
+	for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(BENCH_CHECK_DIR)/cases/$$name; run=$$(sed -n 's/^Run: //p' $$case); \
+	  mkdir -p $$dir && cp --parents $(RTL_FILES) $$dir && patch -s -p1 -d $$dir < $$case \
+	    || { echo "$$name: the patch does not apply"; failed=1; continue; }; \
+	  $(call bench_run,$$dir,+test=$$run,$$dir/sim.log); status=$$?; \
+	  for expect in $$(sed -n 's/^Expect: //p' $$case); do \
+	    count=$$(grep -c "assertion $$expect:" $$dir/sim.log); \
+	    if [ $$status -ne 0 ] && [ $$count -gt 0 ]; then echo "$$name, test=$$run: $$expect failed ($$count reports), as it must"; \
+	    else echo "$$name, test=$$run: $$expect not caught (exit $$status)"; failed=1; fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bench assertions: every case caught"; else echo "bench assertions: FAIL"; exit 1; fi

@@ -1982,6 +1982,39 @@ module vcr_tb;
     end
     quiet_check("resolution, release and checkpoint");
 
+    // the only checkpoint of thread 0 is released in the request cycle of its next one, which must not write the
+    // released slot's epoch row. Offset 1 meets the release. Thread 1 then takes the freed slot and a walk reads its row.
+    for (int offset = 0; offset < 4; offset++) begin
+      resolve_all();
+      quiet_check($sformatf("before the release beside a checkpoint, offset %0d", offset));
+      send_group(0, 2, 1, 0, 1, g);
+      slot0 = g.slot;
+      send_group(0, 3, 1, 1, 0, g);
+      cycles(3);
+      arm_resolution(0, slot0, 0);
+      cycles(offset);
+      arm_group(0, 4, 2, 0, 1);
+      cycles(1);
+      found = 0;
+      for (int k = 0; k < pool - 16 && !found; k++) begin
+        send_group(1, 2, 1, 0, 1, g);
+        if (g == null)
+          break;
+        found = g.slot == slot0;
+      end
+      if (!found)
+        bench_fail($sformatf("thread 1 never took the released slot %0d, offset %0d", slot0, offset));
+      send_group(1, 1, 1, 0, 1, g);
+      send_group(0, 2, 1, 0, 1, g);
+      cycles(4);
+      send_resolution(1, slot0, 1);
+      send_resolution(0, model.live[0][0].slot, 1);
+      wait_recovery(1);
+      wait_recovery(0);
+      quiet_check($sformatf("release beside a checkpoint, offset %0d", offset));
+    end
+    resolve_all();
+
     // a mispredict in the cycle of a group of its own thread
     send_group(0, 2, 1, 0, 1, g);
     slot0 = g.slot;
