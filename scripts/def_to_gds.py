@@ -74,5 +74,7 @@ final.dbu = layout.dbu
 final.create_cell(top_name).copy_tree(top)
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# no time stamps, so that the same database always streams to the same file
+save.gds2_write_timestamps = False
 final.write(args.output, save)
 print(f"wrote {args.output}: top {top_name}, {len(top.called_cells())} cells, empty by design: {' '.join(sorted(kept_empty)) or 'none'}")

@@ -15,7 +15,9 @@ DRC_CONFIG ?= signoff/$(DESIGN).toml
 DRC_COVERAGE_BAR ?= 90
 DRC_DRAW_THREADS ?= 3
 DRC_MAX_DRAWS ?= 24
-DRC_DRAW_DIR = build/signoff/drc-seed
+DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
+DRC_DRAW_DIR = build/signoff/drc-$(DRC_NAME)-seed
+DRC_COVERAGE_REPORT = build/signoff/drc-$(DRC_NAME)-coverage.txt
 DRC_COVERAGE = $(PYTHON_EXE) scripts/drc_coverage.py
 .PHONY: drc-coverage drc-coverage-fails
 
@@ -32,11 +34,11 @@ drc-coverage:
 	  done; \
 	  wait; \
 	  for seed in $$(seq $$first $$last); do runs="$$runs $(DRC_DRAW_DIR)-$$seed"; done; \
-	  $(DRC_COVERAGE) $$runs --min-percent $(DRC_COVERAGE_BAR) --out $(BUILD)/drc_coverage.txt > /dev/null; status=$$?; \
-	  head -1 $(BUILD)/drc_coverage.txt; \
+	  $(DRC_COVERAGE) $$runs --min-percent $(DRC_COVERAGE_BAR) --out $(DRC_COVERAGE_REPORT) > /dev/null; status=$$?; \
+	  head -1 $(DRC_COVERAGE_REPORT); \
 	done; \
-	grep -E '^(FAIL|drc coverage: (PASS|FAIL))' $(BUILD)/drc_coverage.txt; \
-	echo "drc coverage: $(BUILD)/drc_coverage.txt"; exit $$status
+	grep -E '^(FAIL|drc coverage: (PASS|FAIL))' $(DRC_COVERAGE_REPORT); \
+	echo "drc coverage: $(DRC_COVERAGE_REPORT)"; exit $$status
 
 # the script must fail on a run without its report, on a failed drc check, on a window file that holds the whole
 # layout and on a union under the bar
