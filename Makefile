@@ -170,3 +170,4 @@ include scripts/verify.mk
 include flow/handoff.mk
 include scripts/paths.mk
 include scripts/picture.mk
+include flow/update.mk

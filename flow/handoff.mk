@@ -9,10 +9,16 @@ export MACRO_TYPICAL_LIB_FILES = $(MACRO_SLOW_LIB_FILES)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv) \
   $(foreach corner,$(HANDOFF_KIT_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/$(DESIGN)_*.sdc)))
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/$(DESIGN)_*.sdc))) $(HANDOFF_DIR)/timing/summary.txt
 
-.PHONY: handoff check-handoff pin-order check-pin-order
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
+# the views of one design, and of both the frozen design and the ECO, each in its own folder
+.PHONY: handoff handoff-views check-handoff pin-order check-pin-order
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
+handoff: handoff-views eco-handoff
+
+$(HANDOFF_DIR)/timing/summary.txt: $(FINAL_REPORTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(FINAL_DIR)/reports/. $(@D)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(@D)
@@ -77,20 +83,23 @@ pin-order: $(PLACED_DEF) scripts/pin_order.py
 check-pin-order: $(PLACED_DEF) scripts/pin_order.py
 	python3 scripts/pin_order.py $< --check doc/integration.rst
 
-# sign-off from an empty build: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
+# sign-off from an empty build: both designs to GDS and their hand-off views, then for each the sign-off command
+# and the project's own checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
   signoff-pin-order signoff-assertions
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+ECO_SIGNOFF_STEPS = signoff-eco-command signoff-eco-verify signoff-eco-check signoff-eco-pin-order signoff-kit-update
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: the build failed, nothing was judged"; exit 1; fi
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "signoff: $${step#signoff-}"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $${step#signoff-}"; fi; \
 	done; \
@@ -98,13 +107,16 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-build:
-	$(MAKE) --no-print-directory final handoff reports
+	$(MAKE) --no-print-directory final reports handoff
 
 # only SIGNOFF PASS counts, not an open verdict
+signoff_command = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(2) 2>&1; status=$$?; \
+  verdict=$$(grep '^SIGNOFF ' $(2) | tail -1); echo "$${verdict:-signoff: no verdict in $(2)}"; \
+  [ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
-	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); echo "$${verdict:-signoff: no verdict in $(SIGNOFF_LOG)}"; \
-	  [ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
+	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_LOG))
+signoff-eco-command:
+	$(call signoff_command,$(ECO_SIGNOFF_CONFIG),$(ECO_BUILD)/signoff.log)
 
 # the routed netlist as handed off
 signoff-scan-shift:
@@ -128,6 +140,16 @@ signoff-targets:
 	$(MAKE) --no-print-directory check-targets check-targets-fails
 
 signoff-pin-order: check-pin-order
+
+# the ECO's netlist through every chain and the four-state run, its cells against the frozen ones, its pins
+signoff-eco-verify:
+	$(MAKE) --no-print-directory eco-verify
+signoff-eco-check:
+	$(MAKE) --no-print-directory eco-check eco-check-fails
+signoff-eco-pin-order:
+	python3 scripts/pin_order.py $(ECO_FINAL)/$(DESIGN).def --check doc/integration.rst
+signoff-kit-update:
+	$(MAKE) --no-print-directory kit-update-fails
 
 # the assertions on the design's inside, which the sign-off bench may not reach, on every run and on their bad inputs
 signoff-assertions:
