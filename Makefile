@@ -168,6 +168,6 @@ FORCE:
 include flow/backend.mk
 include scripts/verify.mk
 include flow/handoff.mk
+include flow/update.mk
 include scripts/paths.mk
 include scripts/picture.mk
-include flow/update.mk

@@ -99,7 +99,8 @@ eco-reports: $(ECO_REPORTS)
 ECO_CHECK_ARGS = --banned $(BANNED_CELLS).txt --min-kept-pct 85 --max-slvt-pct 32 --fill $(FILL_CELLS) \
   --other $(TAP_CELL) $(MACRO_MASTER)
 eco-check: $(ECO_FINAL)/$(DESIGN).def $(BANNED_CELLS).txt scripts/check_eco.py
-	python3 scripts/check_eco.py $(FROZEN_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).def $(ECO_CHECK_ARGS)
+	python3 scripts/check_eco.py $(FROZEN_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).def $(ECO_CHECK_ARGS) \
+	  --changed $(ECO_FINAL)/changed_cells.txt
 
 # the check must fail on the frozen design taken as the ECO, and on a copy of the ECO with banned cells put back
 # and a fifth of the cells moved

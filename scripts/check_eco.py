@@ -14,6 +14,7 @@ parser.add_argument("--max-slvt-pct", type=float, default=32.0)
 parser.add_argument("--fill", nargs="*", default=[], help="fill masters, which are left out of every count")
 parser.add_argument("--other", nargs="*", default=[], help="taps and macros, which the SLVT share leaves out")
 parser.add_argument("--slvt-suffix", default="_SL")
+parser.add_argument("--changed", help="file to list the replaced, resized, moved and added cells in, one a line")
 args = parser.parse_args()
 
 failures = []
@@ -64,22 +65,30 @@ eco = {n: c for n, c in components(args.eco_def).items() if not matches(c[0], ar
 kept = moved = resized = removed = 0
 replaced = collections.Counter()
 replaced_by = collections.Counter()
+changed = []
 for name, (master, x, y, orient) in frozen.items():
     now = eco.get(name)
     if master in banned:
         replaced[master] += 1
         if now:
             replaced_by[f"{master} by {now[0]}"] += 1
+            changed.append(f"{name} replaced")
         continue
     if now is None:
         removed += 1
     elif now[0] != master:
         resized += 1
+        changed.append(f"{name} resized")
     elif now[1:] != (x, y, orient):
         moved += 1
+        changed.append(f"{name} moved")
     else:
         kept += 1
 added = collections.Counter(c[0] for n, c in eco.items() if n not in frozen)
+changed += [f"{name} added" for name in eco if name not in frozen]
+if args.changed:
+    with open(args.changed, "w") as stream:
+        stream.write("".join(f"{line}\n" for line in changed))
 left = collections.Counter(c[0] for c in eco.values() if c[0] in banned)
 
 total = len(frozen)

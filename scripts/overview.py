@@ -22,6 +22,7 @@ COLOURS = {
     "M7": 0xe377c2,
     "M8": 0x505050,
     "M9": 0x8c8c00,
+    "marks": 0xff00ff,
     "text": 0x000000,
     "label": 0xffffff,
 }
@@ -46,8 +47,8 @@ def statements(lines):
             text = []
 
 
-def read_def(path, macro_masters):
-    design = {"macros": [], "pins": [], "rows": [], "straps": []}
+def read_def(path, macro_masters, marked):
+    design = {"macros": [], "pins": [], "rows": [], "straps": [], "marks": []}
     section = None
     with open(path) as handle:
         lines = iter(handle)
@@ -70,6 +71,13 @@ def read_def(path, macro_masters):
                 section = None
             elif words[0] == "NETS":
                 break
+            elif section == "COMPONENTS" and words[0] == "-" and len(words) > 1 and words[1] in marked:
+                statement = words if line.rstrip().endswith(";") else words + next(statements(lines))
+                place = statement.index("(")
+                design["marks"].append((statement[1], int(statement[place + 1]), int(statement[place + 2])))
+                if len(words) > 2 and words[2] in macro_masters:
+                    design["macros"].append((statement[1], statement[2], int(statement[place + 1]),
+                                             int(statement[place + 2]), statement[place + 4]))
             elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in macro_masters:
                 statement = words if line.rstrip().endswith(";") else words + next(statements(lines))
                 place = statement.index("(")
@@ -148,9 +156,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--macro", nargs="+", required=True, help="macro masters")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--mark", help="file whose lines begin with the names of cells to mark")
+    parser.add_argument("--mark-label", default="changed cells")
     args = parser.parse_args()
 
-    design = read_def(args.def_file, set(args.macro))
+    marked = set()
+    if args.mark:
+        with open(args.mark) as stream:
+            marked = {line.split()[0] for line in stream if line.strip()}
+        if not marked:
+            sys.exit(f"{args.mark} names no cells to mark")
+    design = read_def(args.def_file, set(args.macro), marked)
+    if len(design["marks"]) != len(marked):
+        sys.exit(f"{len(marked) - len(design['marks'])} of the cells to mark are not in {args.def_file}")
     units = design["units"]
     sizes = macro_sizes(args.lef, units)
     for master in args.macro:
@@ -214,8 +232,15 @@ def main():
         shape = db.Path([db.Point(x1, y1), db.Point(x2, y2)], width if layer in MESH_LAYERS else 0)
         top.shapes(layers[layer]).insert(shape.polygon() if layer in MESH_LAYERS else shape)
 
+    # marked cells, drawn larger than they are
+    mark_size = round(0.8 * units)
+    for name, x, y in design["marks"]:
+        top.shapes(layers["marks"]).insert(db.Box(x - mark_size, y - mark_size, x + mark_size, y + mark_size))
+
     # legend below the die
     entries = [(key, LEGEND[key]) for key in ("cells", "macros")]
+    if design["marks"]:
+        entries.append(("marks", f"{args.mark_label} ({len(design['marks'])})"))
     entries += [(edge, f"{edge} pins: {pin_groups(by_edge[edge])} ({len(by_edge[edge])})")
                 for edge in EDGES if by_edge[edge]]
     entries += [(layer, LEGEND[layer]) for layer in STRAP_LAYERS]

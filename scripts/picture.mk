@@ -10,6 +10,15 @@ $(OVERVIEW_PNG): $(OVERVIEW_DEF) scripts/overview.py
 	$(PYTHON_EXE) scripts/overview.py $< $@ --lef $(MACRO_LEF_FILES) --macro $(MACRO_MASTER) --width $(OVERVIEW_WIDTH) \
 	  > $(@D)/overview.log 2>&1 || { tail $(@D)/overview.log; exit 1; }
 
+# the ECO's layout with the cells that it changed or added marked
+ECO_OVERVIEW_PNG = $(ECO_FINAL)/$(DESIGN)_eco_overview.png
+.PHONY: eco-overview
+eco-overview: $(ECO_FINAL)/$(DESIGN).def scripts/overview.py
+	$(MAKE) --no-print-directory eco-check > /dev/null
+	$(PYTHON_EXE) scripts/overview.py $< $(ECO_OVERVIEW_PNG) --lef $(MACRO_LEF_FILES) --macro $(MACRO_MASTER) --width $(OVERVIEW_WIDTH) \
+	  --mark $(ECO_FINAL)/changed_cells.txt --mark-label "cells the ECO replaced or added" > $(ECO_FINAL)/overview.log 2>&1 \
+	  || { tail $(ECO_FINAL)/overview.log; exit 1; }
+
 # drc windows drawn by seed, two runs at a time, until their union reaches the bar
 DRC_CONFIG ?= signoff/$(DESIGN).toml
 DRC_COVERAGE_BAR ?= 90
