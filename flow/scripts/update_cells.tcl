@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
     if {$best_slack >= $::env(UPDATE_SPLIT_SLACK)} break
   }
   set plan $best
-  dict incr splits "[dict get $plan inner] into [dict get $plan outer]"
+  dict incr splits "[dict get $plan inner] feeding [dict get $plan outer]"
   set location [$inst getLocation]
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "update: $swapped banned cells given an allowed master, $split split into two allowed cells"
-dict for {kind count} $splits { puts "update: split $count into $kind" }
+dict for {kind count} $splits { puts "update: $count split as $kind" }
 global_connect
 
 # repair at the updated capacitance, setup at the slow corner and hold at the fast one
