@@ -8,19 +8,25 @@ cluster on the south side, with the control bus arriving from the west.
 The ports and what is seen at them cycle by cycle are given in the
 *Jawor-VCR interface* document.
 
-The block is not signed off yet. ``make signoff`` rebuilds the layout and
-the views from an empty build folder, runs the sign-off command and the
-project's own checks on them, and fails unless every one passes. The figures
-below come from the flow's own reports of the routed design. Every figure through one of the twelve
+Two designs are delivered. The frozen design is the block as signed off on
+the kit before its late update, and the ECO is the same block re-closed on
+the updated kit (banned cells replaced, M1 to M7 capacitance +12%), with
+the same outline, pins, pin order and clock tree. Both were signed off by
+``make signoff``, which rebuilds them from an empty build folder, runs the
+sign-off command and the project's own checks on each, and fails unless
+every one passes. The figures below come from the flow's own reports of the
+routed designs. Every figure through one of the twelve
 ``fakeregfile_128x64`` macros rests on the macro's typical-only Liberty view
 and is an estimate.
 
 Views
 -----
 
-``make handoff`` writes the views from the routed database into
-``build/vcr/handoff``, after ``make final`` has built the layout. The
-folder follows ``BUILD``, which is ``build/vcr`` by default.
+``make handoff`` writes the views of the frozen design into
+``build/vcr/handoff`` and those of the ECO into ``build/vcr_eco/handoff``,
+each from its own routed database. The two folders hold the same files. The
+ECO's parasitics and timing reports are extracted with the updated kit's
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +64,11 @@ folder follows ``BUILD``, which is ``build/vcr`` by default.
    * - Pin list
      - ``vcr_pins.csv``
      - Every signal pin with its edge, position, direction and layer.
+   * - Timing reports
+     - ``timing/``
+     - The flow's reports of the routed design: setup and hold paths at SS
+       and FF in each mode, clock latencies, port registers and macro clock
+       leads, and ``summary.txt`` with the worst slacks.
 
 Each timing model is written in a session of its own, with only its corner's
 libraries loaded, because a session with several corners gives every model
@@ -75,7 +86,8 @@ constraints give the real drivers.
   ports in it;
 * the arc from ``clk`` to ``rs_valid`` is longer at each slower corner,
   which shows that no model carries the slow corner's clock-to-output. It
-  read 534.9 ps at SS, 377.3 ps at TT and 288.0 ps at FF.
+  reads 500.6 ps at SS, 379.7 ps at TT and 314.9 ps at FF in the frozen
+  design, and 517.9 ps, 392.7 ps and 325.4 ps in the ECO.
 
 Supplies
 --------
@@ -122,45 +134,53 @@ block. Their minimum lengths and the effect of each alone are given in the
 must keep them in phase at the block's pins.
 
 The clock trees start at the pins. The flow reports these insertion delays
-in the functional mode (``build/vcr/final/reports/func/clocks.rpt`` and
-``port_registers.rpt``):
+in the functional mode (``timing/func/clocks.rpt`` and
+``timing/func/port_registers.rpt`` in each hand-off folder), derates
+included:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Latency range (ps)
-     - Mean at the port registers (ps)
-     - Port registers from the mean (ps)
+     - Frozen, latency range (ps)
+     - Frozen, mean at the port registers (ps)
+     - ECO, latency range (ps)
+     - ECO, mean at the port registers (ps)
    * - ``clk``
      - SS
-     - 227.3 to 331.4
-     - 290.6
-     - -11.8 to +3.0
+     - 188.1 to 281.5
+     - 236.2
+     - 194.3 to 293.3
+     - 244.4
    * - ``clk``
      - FF
-     - 135.6 to 199.7
-     - 176.6
-     - -7.1 to +5.0
+     - 108.4 to 172.3
+     - 143.5
+     - 111.9 to 179.3
+     - 148.2
    * - ``aclk``
      - SS
-     - 263.8 to 304.6
-     - 284.5
-     - -0.6 to +0.9
+     - 220.8 to 269.6
+     - 242.8
+     - 227.1 to 277.5
+     - 248.9
    * - ``aclk``
      - FF
-     - 148.3 to 170.9
-     - 159.5
-     - -0.6 to +1.1
+     - 136.8 to 164.1
+     - 148.8
+     - 140.6 to 168.9
+     - 152.6
 
-The low end of the ``clk`` range is the macro clocks, which arrive 20 to 44
-ps before the flops that feed them to give the macro inputs their
-hold. The port budgets below count from the mean arrival at the port
-registers, so a neighbour that launches or captures on its own clock sees
-the block's ports shifted by that mean. The timing models carry these
-delays in their arcs, and the top's clock tree should treat ``clk`` and
-``aclk`` at the block's pins as sinks with the mean latency of the table.
+The low end of the ``clk`` range is the macro clocks, which arrive 20 to 30
+ps before the flops that feed them to give the macro inputs their hold. The
+port registers lie within 15.3 ps of their clock's mean in the frozen design
+and 17.5 ps in the ECO. The port budgets below count from the mean arrival
+at the port registers, so a neighbour that launches or captures on its own
+clock sees the block's ports shifted by that mean. The timing models carry
+these delays in their arcs, and the top's clock tree should treat ``clk``
+and ``aclk`` at the block's pins as sinks with the mean latency of the
+table.
 
 Pin order
 ---------
@@ -176,8 +196,13 @@ middle of the south edge, the AXI4-Lite pins either side of ``aclk`` and
 ``aresetn`` in the middle of the west edge, and each scan chain's input
 beside its output on the east edge.
 
-The tables below are not edited by hand. ``make check-pin-order`` compares
-them with the placed design of a new build.
+Rename on the north side meets the ``rn_`` and ``rs_`` pins in the order of
+the North edge table, and the branch and retire cluster on the south side
+meets the ``br_`` and ``rob_`` pins in the order of the South edge table.
+The ECO keeps every pin's edge, layer, shape and place, so both designs
+have the same pin order. The tables below are not edited by hand. ``make
+check-pin-order`` compares them with the placed design of a new build, and
+``make signoff`` compares them with the routed DEF of the ECO too.
 
 .. pin order, written by make pin-order
 

@@ -495,8 +495,8 @@ typical-only view with the 10% derate and are estimates.
 
 The macro asks 50 ps of hold at every corner, and the hold uncertainty adds
 8 ps. A flop beside the macro gives about 35 to 45 ps of clock-to-output at
-FF, and the macro clock arrives 20 to 30 ps early (see Clock tree), which
-together cover the 58 ps. The free-list recurrence and the offer refill are
+FF, and the macro clock arrives 20 to 30 ps early at both SS and FF (see
+Clock tree), which together cover the 58 ps. The free-list recurrence and the offer refill are
 the critical loops.
 
 Sizes
@@ -691,6 +691,18 @@ beyond the estimate. The about 100 ``aclk`` flops fit in one chain. A shift
 at 100 MHz loads the longest chain in 400 cycles, 4 us. If the first
 synthesis gives more than 15,600 ``clk`` flops, ``K`` is raised.
 
+The chains are stitched twice. After the first global placement each
+domain's flops are cut into horizontal bands of near-even size, and each
+chain runs west along the lower half of its band and back east along the
+upper half, so that both ends lie near the scan ports on the east edge.
+Once the clock tree is built, the chains are stitched again in the same
+pattern from whole clock leaves instead of single flops: the leaves of a
+domain are sorted by height into ``K`` bands, and a leaf's flops stay
+together. A shift hop inside one leaf sees no clock skew and needs no
+hold buffer, so only the hops between leaves, about 22 a chain, can need
+one. A band over 400 flops hands its last flops to the next band. No chain
+ends on the first stage of a synchronizer.
+
 Floorplan
 ---------
 
@@ -762,13 +774,31 @@ Clock tree
 ----------
 
 The ``clk`` tree starts at the south-centre pin. The gated macro clocks are
-sinks of the tree from the start and are balanced to arrive 20 to 30 ps
-before the flops that feed the macros, which gives the macro inputs their
-hold. Clock slew at the pins stays within 60 ps at the typical corner. Port
-registers are kept within 20 ps of the mean arrival, below the 30 ps that
-sign-off allows, to leave room for the kit update. The ``aclk`` tree is
-small, and its insertion delay is matched to ``clk`` so that transfers
-between the two need little hold repair.
+sinks of the tree from the start. Each macro clock arrives 20 to 30 ps
+before the mean of the flops that feed that port of the macro, at both SS
+and FF, which gives the macro inputs their hold. Clock slew at the pins
+stays within 60 ps at the typical corner. Port registers are kept within
+20 ps of the mean arrival, below the 30 ps that sign-off allows, to leave
+room for the kit update.
+
+The tree is built with every macro clock pin 45 ps early at SS. That alone
+gives leads of 20 to 54 ps, because the feeding flops of one port sit on a
+few leaves whose arrival differs by up to 20 ps from the mean, and because
+the lead scales with the corner. A macro clock pin loads its clock gate
+heavily, so the gate's size and threshold voltage set most of the macro
+clock's delay, and a smaller or slower gate adds more delay at SS than at
+FF. Each of the 24 gates drives its macro pin alone, and is sized twice to
+the one of 27 sizes and threshold voltages that brings its lead into the
+band at both corners, or nearest to it: once on the placed estimate after
+the tree, and again on the extracted wires of the routed design, since the
+placed estimate of these short nets is coarse. The flow aims 1 ps inside
+the band, for the drift of the last routing.
+
+The ``aclk`` tree is small, and buffers at its root bring its mean
+insertion delay up to that of ``clk`` at SS. The two trees scale alike
+between the corners, so they stay matched at FF too, within about 6 ps at
+both corners, which keeps the hold repair of the transfers between the two
+small.
 
 Clock gates sit on the macros, the pointer table rows, the shadow maps, the
 accumulators, the read registers and the control registers. Each domain's
@@ -813,6 +843,38 @@ the margins below.
 
 The SLVT share, the banned-class share and the timing at +12% capacitance
 are measured by the project's own scripts.
+
+Kit update ECO
+--------------
+
+The ECO starts from the frozen routed database, which ``make`` rebuilds from
+the frozen RTL and scripts, and leaves both as they are. Both changes of
+the update are derived from the installed kit by script into the ECO's
+build folder. The banned list is read from the Liberty of every threshold
+voltage, each cell judged by its name's drive and its input pin count: 81
+cells of xp33 drive with three inputs or more and 42 AOI or OAI cells of
+six inputs or more, 39 of them in both classes, 84 cells in all. The raised RC scales the capacitance
+of M1 to M7 by 1.12 in the placement and repair RC and in the extraction
+rules, and leaves M8, M9 and every resistance unchanged.
+
+The update stage extracts the frozen layout with the raised rules, replaces
+each banned instance by an allowed cell of the same function where the kit
+has one, and otherwise by two allowed cells whose function is proved equal
+from the Liberty functions. The outer cell keeps the instance's name and
+output net, and each instance takes the split that keeps its slowest inputs
+off the added stage. Setup at SS and hold at FF are then repaired at the
+raised capacitance, only new and resized cells move in the legalization,
+and only the nets whose pins changed are routed again before fill. The
+frozen design has no xp33 cell of three inputs or more, because synthesis
+was kept from them, so the ECO meets only ``AOI322xp5``, which it splits
+into ``AND3x1`` and ``AOI221xp5``.
+
+No RTL or test change is needed for the update, so ``eco/`` holds no patch.
+The ECO is judged by ``signoff/vcr_eco.toml``, which takes the same locked
+limits, gives every corner the raised extraction rules, and holds the ports,
+pin shapes, pin order, outline and clock tree to the frozen layout. The
+frozen cells kept on their master and place and the banned cells left are
+counted by the project's own check from the two layouts.
 
 Verification
 ------------

@@ -2,15 +2,30 @@ name,figure,value
 vcr,bench_rename_groups_per_cycle,0.9925
 vcr,bench_restore_cycles,6
 vcr,bench_single_thread_groups_per_cycle,0.997
-vcr,cell_area_um2,9425.77
+vcr,cell_area_um2,9367.42
 vcr,core_area_um2,22525.5
 vcr,die_area_um2,24186.5
 vcr,excepted_endpoints,0
 vcr,exceptions,2
-vcr,hold_slack_ns,0.005015
+vcr,hold_slack_ns,0.010601
 vcr,period_ns,1.1111
-vcr,power_mw,80.3894
-vcr,setup_slack_ns,0.064533
+vcr,power_mw,80.6725
+vcr,setup_slack_ns,0.064434
 vcr,synth_cells,55704
 vcr,timed_endpoints,57766
-vcr,wire_length_um,519899
+vcr,wire_length_um,573314
+vcr_eco,bench_rename_groups_per_cycle,0.9925
+vcr_eco,bench_restore_cycles,6
+vcr_eco,bench_single_thread_groups_per_cycle,0.997
+vcr_eco,cell_area_um2,9386.37
+vcr_eco,core_area_um2,22525.5
+vcr_eco,die_area_um2,24186.5
+vcr_eco,excepted_endpoints,0
+vcr_eco,exceptions,2
+vcr_eco,hold_slack_ns,0.010383
+vcr_eco,period_ns,1.1111
+vcr_eco,power_mw,81.0501
+vcr_eco,setup_slack_ns,0.055933
+vcr_eco,synth_cells,55704
+vcr_eco,timed_endpoints,57766
+vcr_eco,wire_length_um,574176
