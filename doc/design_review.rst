@@ -32,7 +32,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        when b is the youngest.
      - ``test=recovery``, a mispredict on the youngest checkpoint whose slot
        last held the other thread's epoch
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - R2
      - The mispredicted slot b is its thread's oldest and counts as
        resolved, so it was released in the next cycle and taken by thread
@@ -43,7 +43,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        after their rows are read.
      - ``test=recovery``, a mispredict on the oldest checkpoint while the
        other thread takes a checkpoint every cycle
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - R3
      - With one recovery at a time, a mispredict of the other thread
        during a 25-cycle walk reached rename after about 30 cycles (138 at
@@ -54,7 +54,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        an older mispredict extends its thread's walk.
      - ``test=workload`` (``restore_cycles`` at most 6, mispredicts on both
        threads during walks), ``test=recovery``
-     - passed, restore in 6 cycles (bench, r05)
+     - passed, restore in 6 cycles (bench, r08)
    * - R4
      - With only 8 spare configuration registers, a configuration
        destination in every group ran at 0.18 groups a cycle, and
@@ -65,7 +65,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        destination in one group of eight.
      - ``test=workload`` (``rename_groups_per_cycle`` at least 0.95),
        ``test=exhaust``
-     - passed, 0.9925 groups a cycle (bench, r05)
+     - passed, 0.9925 groups a cycle (bench, r08)
    * - R5
      - After reset each bank staged its lowest free register, which stayed
        free until granted, so the bank staged it again and p64 was granted
@@ -74,7 +74,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
      - A register leaves the free vector when it is staged.
      - Every run's check of each offer against the model's free set,
        ``test=exhaust``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - R6
      - Thread 0's only checkpoint, slot 5, is released and taken by thread
        1. Thread 0's next checkpoint wrote its epoch into row 5, and a
@@ -84,7 +84,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        not released in that cycle, and the accumulator is cleared with the
        thread's last live checkpoint.
      - ``test=recovery``, that sequence
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - R7
      - Thread 0 takes every slot or every spare configuration register
        behind a long miss, and thread 1 stalls. If thread 0 waits on
@@ -93,7 +93,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
      - Per-thread slot and configuration offer valid bits, with 8 slots and
        2 configuration registers reserved for the other thread.
      - ``test=exhaust``, one thread flooding while the other keeps renaming
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - R8
      - The macro's Liberty charges 1.345 pJ on each edge of both clocks,
        4.8 mW per ungated macro, and sign-off adds 2.5 mW per SRAM, so the
@@ -103,7 +103,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        for about 5 mW a macro.
      - Sign-off power and IR checks at the first full pass, with the macro
        share reported
-     - passed, 81.0 mW with 60.4 mW in the macros, 2.13% drop (r03)
+     - passed, 80.7 mW with 60.4 mW in the macros, 2.12% drop (r08)
    * - R9
      - Hanging the macro clocks on the built tree put 50 fF on one leaf
        (94 to 150 ps of slew against 60) and clocked the macros 34 ps late,
@@ -113,7 +113,8 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        arrive 20 to 30 ps before the flops that feed them.
      - Clock tree report of macro clock arrivals, sign-off hold at FF at
        the macro inputs
-     - hold at FF met; macro clock lead 20.5 to 53.7 ps, wider than planned (r04)
+     - hold at FF met; macro clock lead 19.9 to 30.5 ps at SS and FF, each
+       macro clock gate sized to its own feeding flops (r06, r08)
    * - R10
      - The capacitance rise slows a full-cycle path by about 40 ps against
        25 planned, and port skew and SLVT were planned at their limits.
@@ -122,14 +123,15 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        ps, SLVT under 30%, banned classes under 8% of instances.
      - The project's own timing report at +12% capacitance on every layout
        that closes, and its SLVT, banned-class and port skew scripts
-     - passed, +21.3 ps at SS, 5.1% SLVT, 0.52% banned classes (r04)
+     - passed, +56.0 ps at SS on the frozen design at +12%, ECO signed off
+       at +12% with +55.9 ps, 5.91% SLVT, port skew 20.5 ps (r06, r07, r08)
    * - m1
      - A checkpoint taken while its predecessor is released could share a
        row being freed.
      - minor
      - It writes all six slices.
      - ``test=recovery``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m2
      - The wrong-path boundary took in older groups, and ``rn_ready``
        could fall a cycle late.
@@ -138,46 +140,46 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        and ``rn_ready[t]`` falls in the next cycle from the registered
        ``br_thread``.
      - ``test=recovery``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m3
      - At ``POOL`` = 128 a slot could be offered with no free map row.
      - minor
      - The slot offer needs a free row in every map macro.
      - ``test=exhaust``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m4
      - Banks by the high id bits left two banks empty after reset.
      - minor
      - Banks by the low three bits, 24 free registers each after reset.
      - ``test=exhaust``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m5
      - An epoch write in the mispredict cycle and the walk's first read
        could meet on one row.
      - minor
      - The write lands first.
      - ``test=recovery``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m6
      - Stale, early, foreign or out-of-range resolutions had no outcome.
      - minor
      - Dropped and flagged, the first broken rule in a fixed order. Slot
        reuse rests on the branch unit.
      - ``test=errors``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m7
      - A double release within one group, in consecutive cycles or of a
        staged register passed the check.
      - minor
      - All are dropped and flagged.
      - ``test=errors``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m8
      - Counters in the ``aclk`` domain could not count every core cycle.
      - minor
      - Counters and errors live in ``clk``, and a set wins over a clear.
      - ``test=axi``, ``test=reset_axi``, ``test=errors``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m9
      - Clock gates could hold back a synchronous reset.
      - minor
@@ -191,13 +193,13 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
      - Per-slot row bits, one read port for restores and walks and one for
        releases, one release a cycle.
      - ``test=recovery``, ``test=random``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - m11
      - The timing budget left out the 5% derate.
      - minor
      - Derated figures are given for every budget.
      - Sign-off timing checks (derates, port budgets, slack)
-     - passed (sign-off timing, r03)
+     - passed (sign-off timing, r08)
    * - m12
      - Flops were undercounted, so the scan chains did not fit.
      - minor
@@ -205,7 +207,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        flops.
      - First synthesis count, the scan shift simulation, the floorplan and
        scan check
-     - passed, 13,554 flops on 40 chains (r02)
+     - passed, 13,629 flops on 40 chains of at most 371 (r08)
    * - m13
      - The ``POOL`` range moves only 5,000 to 6,000 cells, so it cannot
        correct a first count far from 50,000.
@@ -217,14 +219,15 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
      - Spare cells conflict with every cell serving the function.
      - minor
      - None in the frozen design. The ECO uses the room left in the rows.
-     - ECO sign-off with its frozen check
-     - not run (no ECO yet)
+     - ECO sign-off with its frozen check, and the ECO's cell check
+     - passed, 99.53% of the frozen cells kept, no spare cells used (r07,
+       r08)
    * - m15
      - The 4:1 ratio was given for the core.
      - minor
      - It is the die's.
      - The floorplan and scan check
-     - passed (r02)
+     - passed (r08)
    * - S1
      - Offers may reach rename 666 ps into the cycle and its request is due
        at 445 ps, so rename decides from the previous cycle's offers. With
@@ -235,7 +238,7 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
      - A group is accepted only when the valid offers of that cycle cover
        it, with a 188 ps path from the ``rn_`` inputs to ``rn_ready``.
      - ``test=exhaust``, every run's acceptance check
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - S2
      - A wrong-path group waiting at the rename port when ``rn_ready``
        falls could be accepted after the recovery onto the restored map.
@@ -244,14 +247,14 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        again, replace or withdraw it, and discards its thread's waiting
        groups on a mispredict.
      - ``test=recovery``
-     - passed (bench, r05)
+     - passed (bench, r08)
    * - S3
      - Strict alternation of releases halves a single active thread's
        checkpoint rate once it holds ``POOL`` - 8 live checkpoints.
      - serious
      - The threads alternate only when both are releasable.
      - ``test=single_thread``
-     - passed, 0.997 groups a cycle (bench, r05)
+     - passed, 0.997 groups a cycle (bench, r08)
    * - S4
      - Candidates and offers counted as allocated made the double-release
        check contradict itself, so a second release of an offered register

@@ -949,13 +949,24 @@ These twelve runs together must take under 40 seconds. The random start
 state of the reset runs comes from the sign-off gate-level runs, which start
 from three random states and from all ones.
 
+The sign-off command's bench may not reach inside the design, so the
+assertions on the inside are bound to the RTL by the project's own target,
+which runs all twelve runs with them. They state that every map-row refill
+finds a row that is free and held by no checkpoint, that each map macro
+keeps at least 31 free rows, that every row is free, a candidate or held,
+that every slot index read from a 96-entry array stays below ``POOL``, and
+that an epoch is never written to a slot released in the same cycle. Each
+assertion is shown firing on a patched copy of the RTL.
+
 The project's own scripts cover what the sign-off command does not. They are
-a scan shift simulation through every chain in ``shift`` mode, a short
-four-state simulation in which no control output is unknown after reset, the
-timing report at M1 to M7 capacitance +12%, the SLVT and banned-class
-shares, port skew within 20 ps, and a check of the placed design against the
-floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers).
+the bench with these assertions, a scan shift simulation through every
+chain in ``shift`` mode, a short four-state simulation in which no control
+output is unknown after reset, the timing report at M1 to M7 capacitance
++12%, the SLVT and banned-class shares, port skew within 20 ps, a check of
+the placed design against the floorplan and scan targets (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers), the
+pin order of the integration notes against both designs, and the ECO's
+cell check against the frozen layout.
 
 The sign-off command checks the testbench on the RTL and on both netlists,
 coverage and mutants, equivalence, structure and clock-domain crossings,
@@ -964,8 +975,9 @@ setup and hold in both modes at SS and FF with extracted parasitics and the
 and fanout, placement, routing, the power grid, power and static drop, and
 DRC and LVS. Its goals hold the rename rate to at least 0.95 groups a cycle,
 the restore to at most 6 cycles and the macro area to the twelve macros. CI
-runs the testbench, the flow through global placement with its equivalence
-check, and the early constraint check on every landing.
+runs the testbench with coverage and mutants, the bench with its
+assertions, the flow through global placement with its equivalence check,
+and the early constraint check on every landing.
 
 RTL freeze
 ----------

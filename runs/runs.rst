@@ -69,3 +69,23 @@ without the macros.
      - 0 beyond the stock markers
      - 9,426
      - ``r05-signoff.rst``
+   * - r06
+     - 598d246
+     - whole sign-off, SIGNOFF PASS (frozen design)
+     - +64.4 (sign-off, func SS)
+     - 0
+     - +10.6 (sign-off, func FF)
+     - 23 edges over derated capacity, none short
+     - 0 beyond the stock markers
+     - 9,367
+     - ``r06-closure.rst``
+   * - r07
+     - a118946
+     - ECO, whole sign-off, SIGNOFF PASS
+     - +55.9 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +10.4 (sign-off, func FF, +12% capacitance)
+     - incremental, not reported
+     - 0 beyond the stock markers
+     - 9,386
+     - ``r07-eco.rst``
