@@ -19,11 +19,12 @@ eco-overview: $(ECO_FINAL)/$(DESIGN).def scripts/overview.py
 	  --mark $(ECO_FINAL)/changed_cells.txt --mark-label "cells the ECO replaced or added" > $(ECO_FINAL)/overview.log 2>&1 \
 	  || { tail $(ECO_FINAL)/overview.log; exit 1; }
 
-# drc windows drawn by seed, two runs at a time, until their union reaches the bar
+# drc windows drawn by seed, DRC_PARALLEL runs at a time, until their union reaches the bar
 DRC_CONFIG ?= signoff/$(DESIGN).toml
 DRC_COVERAGE_BAR ?= 90
 DRC_DRAW_THREADS ?= 3
 DRC_MAX_DRAWS ?= 24
+DRC_PARALLEL ?= 2
 DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
 DRC_DRAW_DIR = build/signoff/drc-$(DRC_NAME)-seed
 DRC_COVERAGE_REPORT = build/signoff/drc-$(DRC_NAME)-coverage.txt
@@ -34,7 +35,7 @@ DRC_COVERAGE = $(PYTHON_EXE) scripts/drc_coverage.py
 drc-coverage:
 	@last=0; runs=""; status=3; \
 	while [ $$status -eq 3 ] && [ $$last -lt $(DRC_MAX_DRAWS) ]; do \
-	  first=$$((last + 1)); last=$$((last + 2)); [ $$last -le $(DRC_MAX_DRAWS) ] || last=$(DRC_MAX_DRAWS); \
+	  first=$$((last + 1)); last=$$((last + $(DRC_PARALLEL))); [ $$last -le $(DRC_MAX_DRAWS) ] || last=$(DRC_MAX_DRAWS); \
 	  for seed in $$(seq $$first $$last); do \
 	    ( start=$$(date +%s); \
 	      signoff run $(DRC_CONFIG) -j $(DRC_DRAW_THREADS) --only drc --seed $$seed --out $(DRC_DRAW_DIR)-$$seed \
