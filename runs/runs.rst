@@ -89,3 +89,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,386
      - ``r07-eco.rst``
+   * - r08
+     - 35fdec9
+     - release 1.0, both designs, SIGNOFF PASS with the release bars
+     - +64.4 (frozen), +55.9 (ECO, +12% capacitance)
+     - 0
+     - +10.6 (frozen), +10.4 (ECO)
+     - as r06 and r07
+     - 0 beyond the stock markers
+     - 9,367 (frozen), 9,386 (ECO)
+     - ``r08-release.rst``
