@@ -1,5 +1,5 @@
 r06: scan chains by clock leaf, macro clock leads, and the worst paths
-=====================================================================
+======================================================================
 
 Run r05 met every target, but with 3,339 hold buffers and macro clock leads
 of 20.5 to 53.7 ps against the planned 20 to 30 ps. Of the hold buffers,
