@@ -99,3 +99,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,367 (frozen), 9,386 (ECO)
      - ``r08-release.rst``
+   * - r09
+     - layouts of 35fdec9
+     - drc draws by seed on both released layouts
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 beyond the stock markers in 198 (frozen) and 194 (ECO) of 256 windows
+     - as r08
+     - ``r09-drc-coverage.rst``
