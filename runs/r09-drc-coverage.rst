@@ -38,7 +38,7 @@ macro pairs (columns 2 to 3 and 23 to 24 in the north rows, 8 to 9, 18 to
 19 and 28 to 29 in the south rows), so the draws favour windows of
 standard cells. Over a macro the deck sees only the macro's pins and the
 wires above it, because the macro has no layout. Each draw took 10 to 14
-minutes at 3 cores, with up to three side by side,, so the draws stopped at 16 on the frozen design and
+minutes at 3 cores, with up to three side by side, so the draws stopped at 16 on the frozen design and
 14 on the ECO to keep within the time set for the release.
 
 Windows of the frozen design never checked, by row from the south:
