@@ -156,10 +156,7 @@ proc restitch_chains {limit} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set tail [buffer_driver $net]
     if {$tail eq ""} { fail "scan_out\[$index\] has no port buffer" }
-    set first ""
-    foreach iterm [[$head getNet] getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
-    }
+    set first [first_shift_flop [$head getNet]]
     if {$first eq ""} { fail "chain $index starts on no scan flop" }
     set clock [clock_source [[$first findITerm CLK] getNet]]
     dict lappend heads $clock $head
@@ -264,6 +261,25 @@ proc restitch_chains {limit} {
     }
   }
   puts "scan: $removed buffers of the first stitching removed"
+}
+
+# the scan flop whose shift input a chain's head reaches, through buffers that repair may have put on the net
+proc first_shift_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+      set inst [$iterm getInst]
+      set inputs [lmap input [$inst getITerms] { if {![$input isInputSignal]} continue; set input }]
+      set outputs [lmap output [$inst getITerms] { if {![$output isOutputSignal]} continue; set output }]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
+        set next [[lindex $outputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
 }
 
 proc unloaded {net} {
