@@ -152,11 +152,14 @@ proc report_macro_clocks {scenes {stream stdout}} {
 # macro clock's delay, and a smaller or slower gate adds more of it at the slow corner than at the fast one. Each gate gets the size that
 # brings its macro clock's lead over the macro's own feeding flops into the planned band at both corners, or
 # nearest to it, and then nearest the band's centre.
+# Where CTS_MACRO_SLEW_MAX is set, the slew at the macro clock pin counts first: the loaded corners' worst, the
+# slow one's, is held to the limit, which bounds the typical corner's slew from above with room to spare.
 # Placed wires are estimated again after each swap, and routed ones keep their extracted values.
 proc size_macro_clock_gates {estimate} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set band_centre [expr {($::env(CTS_MACRO_LEAD_MIN) + $::env(CTS_MACRO_LEAD_MAX)) / 2.0}]
+  set slew_limit [expr {[info exists ::env(CTS_MACRO_SLEW_MAX)] ? $::env(CTS_MACRO_SLEW_MAX) : ""}]
   set swapped 0
   foreach feed [macro_clock_feeds] {
     lassign $feed name clock_pin
@@ -190,20 +193,31 @@ proc size_macro_clock_gates {estimate} {
       foreach lead [list $fast $slow] {
         set outside [expr {max($outside, $::env(CTS_MACRO_LEAD_MIN) - $lead, $lead - $::env(CTS_MACRO_LEAD_MAX))}]
       }
-      set distance [list $outside [expr {max(abs($fast - $band_centre), abs($slow - $band_centre))}]]
-      if {$best eq "" || [lindex $distance 0] < [lindex $best 1 0] ||
-          ([lindex $distance 0] == [lindex $best 1 0] && [lindex $distance 1] < [lindex $best 1 1])} {
-        set best [list $master $distance $fast $slow]
+      set slew [get_property [get_pins -of_objects [get_cells $name] -filter "name == $clock_pin"] slew_max]
+      set over 0.0
+      if {$slew_limit ne ""} { set over [expr {max(0.0, $slew - $slew_limit)}] }
+      set distance [list $over $outside [expr {max(abs($fast - $band_centre), abs($slow - $band_centre))}]]
+      if {$best eq "" || [nearer $distance [lindex $best 1]]} {
+        set best [list $master $distance $fast $slow $slew]
       }
     }
-    lassign $best master distance fast slow
+    lassign $best master distance fast slow slew
     $gate swapMaster $master
     if {$master ne $before} { incr swapped }
     set_dont_touch [get_cells [$gate getName]]
-    puts [format "clock gates: %s/%s leads by %.1f ps at the fast corner and %.1f ps at the slow one with %s" \
-      $name $clock_pin $fast $slow [$master getName]]
+    puts [format "clock gates: %s/%s leads by %.1f ps at the fast corner and %.1f ps at the slow one with %s, slew %.1f ps" \
+      $name $clock_pin $fast $slow [$master getName] $slew]
   }
   return $swapped
+}
+
+# the first distance that differs decides: slew over its limit, then lead outside the band, then off its centre
+proc nearer {distance best} {
+  foreach mine $distance theirs $best {
+    if {$mine < $theirs} { return 1 }
+    if {$mine > $theirs} { return 0 }
+  }
+  return 0
 }
 
 proc net_driver {net} {
