@@ -2,7 +2,7 @@ TOOLS_DIR := tools
 include flow/config.mk
 include $(TOOLS_DIR)/tools.mk
 
-export BUILD ?= build/$(DESIGN)
+export BUILD ?= build/$(LEVEL)
 RTL_FILES ?= $(shell python3 scripts/design_files.py design.json 2>/dev/null || ls rtl/*.sv)
 export RTL_FILES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -31,8 +31,8 @@ place: $(BUILD)/detail/$(DESIGN).def
 reports: $(BUILD)/reports/summary.txt
 
 SYNTH_VARS = SYNTH DESIGN VT_LIST DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_EFFORT SLOW_LIB_FILES
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl,$(SYNTH_VARS))
+$(SYNTH_DIR)/inputs.sha: $(LEVEL_SYNTH_INPUTS) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(LEVEL_SYNTH_INPUTS),$(SYNTH_VARS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_REPORT_DIR)
@@ -41,9 +41,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@tail -3 $(SYNTH_DIR)/synth.log
 
 FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN CORE_HEIGHT TAP_CELL TAP_DISTANCE MACRO_CHANNEL MACRO_HALO \
-  PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST_EAST MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pins.tcl,$(FLOORPLAN_VARS))
+  PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST_EAST MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(LEVEL_FLOORPLAN_VARS)
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(LEVEL_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pins.tcl \
+	  $(LEVEL_FLOORPLAN_INPUTS),$(FLOORPLAN_VARS))
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	$(PNR) $(FLOW_SCRIPTS)/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan/floorplan.log; exit 1; }
 
@@ -77,8 +78,8 @@ REPORT_INPUTS = $(BUILD)/detail/$(DESIGN).odb $(FLOW_SCRIPTS)/load.tcl $(FLOW_SC
 $(REPORT_DIR)/inputs.sha: $(BUILD)/detail/$(DESIGN).odb FORCE
 	$(call stamp,$(REPORT_INPUTS),WIRE_CAP_RAISE SLOW_LIB_FILES)
 $(REPORT_DIR)/summary.txt: $(REPORT_DIR)/inputs.sha $(BUILD)/detail/$(DESIGN).png
-	python3 scripts/raise_wire_cap.py $(SET_RC_TCL) $(REPORT_DIR)/raised_rc.tcl --factor $(WIRE_CAP_RAISE)
-	REPORT_RC_TCL=$(SET_RC_TCL) REPORT_DIR=$(REPORT_DIR)/kit_rc $(PNR) $(FLOW_SCRIPTS)/report.tcl > $(REPORT_DIR)/kit_rc.log 2>&1 \
+	python3 scripts/raise_wire_cap.py $(KIT_SET_RC_TCL) $(REPORT_DIR)/raised_rc.tcl --factor $(WIRE_CAP_RAISE)
+	REPORT_RC_TCL=$(KIT_SET_RC_TCL) REPORT_DIR=$(REPORT_DIR)/kit_rc $(PNR) $(FLOW_SCRIPTS)/report.tcl > $(REPORT_DIR)/kit_rc.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/kit_rc.log; exit 1; }
 	REPORT_RC_TCL=$(REPORT_DIR)/raised_rc.tcl REPORT_DIR=$(REPORT_DIR)/raised_rc $(PNR) $(FLOW_SCRIPTS)/report.tcl > $(REPORT_DIR)/raised_rc.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/raised_rc.log; exit 1; }
@@ -127,7 +128,9 @@ check-floorplan-fails: $(PLACED_DEF)
 # landing checks, in order, stopping at the first failure
 CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
-CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
+CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails \
+  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan
+COMPACT = LEVEL=vcr_compact BUILD=build/vcr_compact
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; left=""; \
@@ -156,6 +159,16 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan PNR_THREADS=$(CI_THREADS)
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory check-floorplan-fails PNR_THREADS=$(CI_THREADS)
+
+# the derivative, through global placement, on the updated kit
+ci-compact-global:
+	$(MAKE) --no-print-directory $(COMPACT) global PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
+ci-compact-equiv:
+	$(MAKE) --no-print-directory $(COMPACT) equiv PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
+ci-compact-early:
+	signoff run signoff/vcr_compact.toml -j $(CI_THREADS) --early build/vcr_compact/place/$(DESIGN).def --out $(CI_SIGNOFF_DIR)/ci-compact-early
+ci-compact-floorplan:
+	$(MAKE) --no-print-directory $(COMPACT) check-floorplan PNR_THREADS=$(CI_THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/eco/$(DESIGN).odb
 
-CTS_VARS = CORNERS MACRO_MASTER CTS_WIRE_LAYER CTS_MACRO_LEAD CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES \
+CTS_VARS = CORNERS MACRO_MASTER CTS_WIRE_LAYER CTS_MACRO_LEAD CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES $(LEVEL_CTS_VARS) \
   SCAN_CHAIN_LIMIT SCAN_FLOP CTS_MAX_SKEW CTS_BUF_LIST CTS_DELAY_BUFFER CTS_ACLK_TOLERANCE PORT_REGISTER_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/detail/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_reports.tcl \
@@ -31,7 +31,7 @@ $(BUILD)/fill/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/fill/$(DESIGN).odb: $(BUILD)/fill/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/fill.tcl > $(BUILD)/fill/fill.log 2>&1 || { tail -30 $(BUILD)/fill/fill.log; exit 1; }
 
-ECO_VARS = CORNERS RCX_RULES ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES
+ECO_VARS = CORNERS RCX_RULES ECO_SETUP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS CTS_MACRO_LEAD_MIN CTS_MACRO_LEAD_MAX CTS_MACRO_GATES $(LEVEL_CTS_VARS)
 $(BUILD)/eco/inputs.sha: $(BUILD)/fill/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/fill/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/routed.tcl \
 	  $(FLOW_SCRIPTS)/clock_reports.tcl,$(ECO_VARS))
@@ -59,14 +59,19 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha
 TIMING = $(BACKEND_ENV) TIMING_SPEF=$(1) TIMING_SDC=$(2) TIMING_DIR=$(FINAL_DIR)/reports/$(3) TIMING_LABEL=$(3) \
   TIMING_CLOCKS=$(4) $(PNR) $(FLOW_SCRIPTS)/timing.tcl > $(FINAL_DIR)/reports/$(3).log 2>&1 || { tail -20 $(FINAL_DIR)/reports/$(3).log; exit 1; }
 FINAL_REPORTS = $(FINAL_DIR)/reports/summary.txt
+# a level extracted with the updated kit's rules is timed at them alone
+FINAL_RAISED_TIMING ?= yes
+FINAL_TIMING_MODES = func $(if $(filter no,$(FINAL_RAISED_TIMING)),,func_raised_cap)
 $(FINAL_REPORTS): $(FINAL_DIR)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(FLOW_SCRIPTS)/clock_reports.tcl scripts/scale_spef_cap.py
 	@mkdir -p $(FINAL_DIR)/reports
-	python3 scripts/scale_spef_cap.py $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).raised.spef --factor $(WIRE_CAP_RAISE)
 	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_func.sdc,func,1)
 	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_shift.sdc,shift,0)
+ifneq ($(FINAL_RAISED_TIMING),no)
+	python3 scripts/scale_spef_cap.py $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).raised.spef --factor $(WIRE_CAP_RAISE)
 	$(call TIMING,$(FINAL_DIR)/$(DESIGN).raised.spef,constraints/vcr_func.sdc,func_raised_cap,1)
+endif
 	cat $(FINAL_DIR)/reports/*/slack.txt > $@.new
-	for mode in func func_raised_cap; do \
+	for mode in $(FINAL_TIMING_MODES); do \
 	  sed -n "s/^\(port registers:\|macro clocks lead\)/$$mode &/p" $(FINAL_DIR)/reports/$$mode/*.rpt >> $@.new; \
 	done
 	echo "router_violations $$(grep -c 'violation type:' $(BUILD)/eco/drc.rpt)" >> $@.new

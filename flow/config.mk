@@ -1,4 +1,6 @@
 export DESIGN ?= vcr
+# the implementation level: vcr, or its derivative vcr_compact, whose settings follow at the end
+export LEVEL ?= $(DESIGN)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
@@ -9,7 +11,8 @@ export MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # the macro has a typical view only, which serves both corners
 export MACRO_SLOW_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
 export MACRO_FAST_LIB_FILES = $(MACRO_SLOW_LIB_FILES)
-export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export KIT_SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export SET_RC_TCL = $(KIT_SET_RC_TCL)
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SIGNOFF_SDC_DIR = /opt/signoff
 
@@ -28,8 +31,9 @@ export SYNTH_PARAMETERS ?=
 export SYNTH_EFFORT ?= medium
 # flops without a scan twin of the same polarity, latches and scan flops are left out, and so are the weak
 # stacked gates (xp33 drive, three inputs or more), which are slow at the slow corner and banned by the kit update
-export DONT_USE_CELLS ?= DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL* SDF* HB* \
+BASE_DONT_USE_CELLS = DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL* SDF* HB* \
   NAND3xp33* NOR3xp33* AOI*xp33* OAI*xp33* A2O1A1Ixp33* O2A1O1Ixp33*
+export DONT_USE_CELLS ?= $(BASE_DONT_USE_CELLS)
 
 # floorplan
 export CORE_UTILIZATION ?= 52
@@ -109,5 +113,10 @@ export GRT_SETUP_MARGIN ?= 10
 export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # extraction and the routed repair
-export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export KIT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export RCX_RULES ?= $(KIT_RCX_RULES)
 export ECO_SETUP_MARGIN ?= 0
+
+ifeq ($(LEVEL),vcr_compact)
+include flow/vcr_compact.mk
+endif

@@ -3,7 +3,7 @@ ECO_BUILD = build/$(DESIGN)_eco
 FROZEN_BUILD = build/$(DESIGN)
 FROZEN_FINAL = $(FROZEN_BUILD)/final
 ECO_FINAL = $(ECO_BUILD)/final
-KIT_UPDATE_DIR = $(ECO_BUILD)/kit
+KIT_UPDATE_DIR ?= $(ECO_BUILD)/kit
 
 .PHONY: kit-update kit-update-fails eco eco-reports eco-check eco-check-fails eco-handoff eco-verify
 
@@ -12,9 +12,9 @@ KIT_UPDATE_VTS = RVT LVT SLVT
 KIT_UPDATE_LIBS = $(foreach vt,$(KIT_UPDATE_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*)))
 KIT_UPDATE_FAST_LIBS = $(subst _SS_,_FF_,$(KIT_UPDATE_LIBS))
 BANNED_CELLS = $(KIT_UPDATE_DIR)/banned_cells
-KIT_UPDATE_VARS = KIT_UPDATE_LIBS KIT_UPDATE_FAST_LIBS WIRE_CAP_RAISE SET_RC_TCL RCX_RULES
+KIT_UPDATE_VARS = KIT_UPDATE_LIBS KIT_UPDATE_FAST_LIBS WIRE_CAP_RAISE KIT_SET_RC_TCL KIT_RCX_RULES
 $(KIT_UPDATE_DIR)/inputs.sha: FORCE
-	$(call stamp,scripts/banned_cells.py scripts/raise_wire_cap.py scripts/scale_rcx_cap.py $(SET_RC_TCL) $(RCX_RULES),$(KIT_UPDATE_VARS))
+	$(call stamp,scripts/banned_cells.py scripts/raise_wire_cap.py scripts/scale_rcx_cap.py $(KIT_SET_RC_TCL) $(KIT_RCX_RULES),$(KIT_UPDATE_VARS))
 
 $(BANNED_CELLS).tcl $(BANNED_CELLS).txt $(KIT_UPDATE_DIR)/replacements.tcl &: $(KIT_UPDATE_DIR)/inputs.sha
 	python3 scripts/banned_cells.py $(KIT_UPDATE_LIBS) --compare $(KIT_UPDATE_FAST_LIBS) --tcl $(BANNED_CELLS).tcl \
@@ -26,9 +26,13 @@ $(BANNED_CELLS).tcl $(BANNED_CELLS).txt $(KIT_UPDATE_DIR)/replacements.tcl &: $(
 ECO_SET_RC_TCL = $(KIT_UPDATE_DIR)/setRC.tcl
 ECO_RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
 $(ECO_SET_RC_TCL): $(KIT_UPDATE_DIR)/inputs.sha
-	python3 scripts/raise_wire_cap.py $(SET_RC_TCL) $@ --factor $(WIRE_CAP_RAISE) --layers M1,M2,M3,M4,M5,M6,M7
+	python3 scripts/raise_wire_cap.py $(KIT_SET_RC_TCL) $@ --factor $(WIRE_CAP_RAISE) --layers M1,M2,M3,M4,M5,M6,M7
 $(ECO_RCX_RULES): $(KIT_UPDATE_DIR)/inputs.sha
-	python3 scripts/scale_rcx_cap.py scale $(RCX_RULES) $@ --factor $(WIRE_CAP_RAISE) --layers 1-7
+	python3 scripts/scale_rcx_cap.py scale $(KIT_RCX_RULES) $@ --factor $(WIRE_CAP_RAISE) --layers 1-7
+
+# the banned cells as a make variable, for the levels that never use them
+$(KIT_UPDATE_DIR)/banned_cells.mk: $(BANNED_CELLS).txt
+	{ printf 'KIT_BANNED_CELLS ='; tr '\n' ' ' < $<; echo; } > $@
 
 KIT_UPDATE_FILES = $(BANNED_CELLS).tcl $(BANNED_CELLS).txt $(KIT_UPDATE_DIR)/replacements.tcl $(ECO_SET_RC_TCL) $(ECO_RCX_RULES)
 kit-update: $(KIT_UPDATE_FILES)
@@ -50,7 +54,7 @@ export UPDATE_SETUP_MARGIN ?= 10
 # a split cell whose inputs through its inner cell keep this much setup slack takes the smallest split
 export UPDATE_SPLIT_SLACK ?= 60
 ECO_ENV = $(BACKEND_ENV) BUILD=$(ECO_BUILD) FROZEN_BUILD=$(FROZEN_BUILD) SET_RC_TCL=$(ECO_SET_RC_TCL) RCX_RULES=$(ECO_RCX_RULES) \
-  BANNED_CELLS_TCL=$(BANNED_CELLS).tcl REPLACEMENTS_TCL=$(KIT_UPDATE_DIR)/replacements.tcl KIT_RCX_RULES=$(RCX_RULES)
+  BANNED_CELLS_TCL=$(BANNED_CELLS).tcl REPLACEMENTS_TCL=$(KIT_UPDATE_DIR)/replacements.tcl KIT_RCX_RULES=$(KIT_RCX_RULES)
 UPDATE_VARS = CORNERS DONT_USE_CELLS UPDATE_SETUP_MARGIN UPDATE_SPLIT_SLACK HOLD_SLACK_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(ECO_BUILD)/update/inputs.sha: $(FROZEN_FINAL)/$(DESIGN).odb $(KIT_UPDATE_FILES) FORCE
 	$(call stamp,$(FROZEN_FINAL)/$(DESIGN).odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) $(FLOW_SCRIPTS)/routed.tcl \

@@ -100,7 +100,7 @@ four-state-patched: $(VT_CELL_MODELS) $(RESET_PATCH)
 	  else echo "four-state on the patched RTL: not caught"; exit 1; fi
 
 # cell classes after placement and port register skew after the tree, against the specification's and the plan's limits
-TARGET_CHECK = python3 scripts/check_targets.py $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt
+TARGET_CHECK = python3 scripts/check_targets.py $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt $(TARGET_CHECK_ARGS)
 .PHONY: check-targets check-targets-fails
 check-targets: $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.txt
 	$(TARGET_CHECK)

@@ -33,7 +33,11 @@ set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set row_step [expr {8 * $row_height}]
 set ratio $::env(ASPECT_RATIO)
-if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+if {[info exists ::env(DIE_AREA_MAX)] && $::env(DIE_AREA_MAX) ne ""} {
+  # an outline given as the largest die: the tallest core of whole steps that fits it
+  set die_height_max [expr {sqrt($::env(DIE_AREA_MAX) / double($ratio))}]
+  set core_height [expr {floor(($die_height_max - 2 * $margin) / $row_step + 1e-9) * $row_step}]
+} elseif {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
   set core_height $::env(CORE_HEIGHT)
 } else {
   set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]

@@ -142,7 +142,41 @@ set deciding_half [expr {[llength $deciding_ports] / 2}]
 set rename_ports [concat [lrange $other_ports 0 [expr {$other_half - 1}]] [lrange $deciding_ports 0 [expr {$deciding_half - 1}]] \
   $ready_ports [lrange $deciding_ports $deciding_half end] [lrange $other_ports $other_half end]]
 puts "pins: rn_ready is decided by [llength $deciding_ports] rename inputs"
-spread_pins $rename_ports north $ns_layer [free_stretches [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}] $taken]
+set rename_stretches [free_stretches [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}] $taken]
+if {[info exists ::env(PIN_ORDER_FILE)] && $::env(PIN_ORDER_FILE) ne "" && [llength $rename_stretches] > 1} {
+  # Where a map pair and its restore pins cut the rename span, the rename pins on each side are those that the
+  # given order puts there, so that the neighbour sees the same order in any outline.
+  set reference {}
+  set stream [open $::env(PIN_ORDER_FILE)]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "north"} { dict set reference [lindex $line 1] [dict size $reference] }
+  }
+  close $stream
+  set first 0
+  foreach low [lrange $rename_stretches 0 end-1] high [lrange $rename_stretches 1 end] {
+    set cut_low [expr {round([lindex $low 1] * $dbu)}]
+    set cut_high [expr {round([lindex $high 0] * $dbu)}]
+    set bound ""
+    foreach bterm [$block getBTerms] {
+      if {![string match rs_map* [$bterm getName]]} continue
+      set x [[$bterm getBBox] xCenter]
+      if {$x > $cut_low && $x < $cut_high && ($bound eq "" || $x < [lindex $bound 1])} { set bound [list [$bterm getName] $x] }
+    }
+    if {$bound eq "" || ![dict exists $reference [lindex $bound 0]]} { error "pins: no restore pin of the given order in the rename span" }
+    set limit [dict get $reference [lindex $bound 0]]
+    set count 0
+    foreach name $rename_ports {
+      if {![dict exists $reference $name]} { error "pins: $name is not in the given order" }
+      if {[dict get $reference $name] < $limit} { incr count }
+    }
+    spread_pins [lrange $rename_ports $first [expr {$count - 1}]] north $ns_layer [list $low]
+    set first $count
+  }
+  spread_pins [lrange $rename_ports $first end] north $ns_layer [list [lindex $rename_stretches end]]
+  puts "pins: rename pins split across [llength $rename_stretches] stretches by the given order"
+} else {
+  spread_pins $rename_ports north $ns_layer $rename_stretches
+}
 
 # branch unit and reorder buffer either side of the clock and reset in the middle of the south edge
 set centre [expr {$die_width / 2.0}]
