@@ -12,9 +12,13 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.cs
   $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/$(DESIGN)_*.sdc))) $(HANDOFF_DIR)/timing/summary.txt
 
 # the views of one design, and of both the frozen design and the ECO, each in its own folder
-.PHONY: handoff handoff-views check-handoff pin-order check-pin-order
+.PHONY: handoff handoff-views check-handoff pin-order check-pin-order check-pin-order-fails
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
-handoff: handoff-views eco-handoff
+ifeq ($(LEVEL),vcr_compact)
+handoff: handoff-views
+else
+handoff: handoff-views eco-handoff compact-handoff
+endif
 
 $(HANDOFF_DIR)/timing/summary.txt: $(FINAL_REPORTS)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -77,11 +81,31 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_li
 
 check-handoff: $(HANDOFF_DIR)/checked
 
-# the pin table of the integration notes, from the placed design
+# the pin table of the integration notes, from the placed design, and the order of release 1.0 held on it;
+# the derivative has a table of its own
+PIN_ORDER_SECTION = $(if $(filter vcr_compact,$(LEVEL)),--section vcr_compact)
 pin-order: $(PLACED_DEF) scripts/pin_order.py
-	python3 scripts/pin_order.py $< --update doc/integration.rst
+	python3 scripts/pin_order.py $< --update doc/integration.rst $(PIN_ORDER_SECTION)
 check-pin-order: $(PLACED_DEF) scripts/pin_order.py
-	python3 scripts/pin_order.py $< --check doc/integration.rst
+	python3 scripts/pin_order.py $< --check-order doc/integration.rst
+	python3 scripts/pin_order.py $< --check doc/integration.rst $(PIN_ORDER_SECTION)
+
+# the order check must fail on copies of release 1.0 with two rename pins and two scan pins exchanged
+PIN_SWAP_DIR = $(BUILD)/tests/pin_order
+check-pin-order-fails: build/$(DESIGN)/place/$(DESIGN).def scripts/pin_order.py tests/swap_pins_def.py
+	@mkdir -p $(PIN_SWAP_DIR)
+	python3 tests/swap_pins_def.py $< $(PIN_SWAP_DIR)/rename.def --swap rn_valid 'rn_vec_offer[3]'
+	python3 tests/swap_pins_def.py $< $(PIN_SWAP_DIR)/scan.def --swap 'scan_in[5]' 'scan_out[30]'
+	@for copy in rename scan; do \
+	  python3 scripts/pin_order.py $(PIN_SWAP_DIR)/$$copy.def --check-order doc/integration.rst > $(PIN_SWAP_DIR)/$$copy.log; status=$$?; \
+	  cat $(PIN_SWAP_DIR)/$$copy.log; \
+	  if [ $$status -eq 0 ]; then echo "the pin order check passed the $$copy copy"; exit 1; fi; \
+	done; \
+	grep -qF 'has rn_vec_offer[3], doc/integration.rst has rn_valid' $(PIN_SWAP_DIR)/rename.log \
+	  || { echo "the pin order check missed the swapped rename pins"; exit 1; }; \
+	grep -qF 'has scan_out[30], doc/integration.rst has scan_in[5]' $(PIN_SWAP_DIR)/scan.log \
+	  || { echo "the pin order check missed the swapped scan pins"; exit 1; }; \
+	echo "the pin order check failed on both swapped copies, as it must"
 
 # sign-off from an empty build: both designs to GDS and their hand-off views, then for each the sign-off command
 # and the project's own checks
@@ -93,13 +117,15 @@ SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
   signoff-pin-order signoff-assertions
 ECO_SIGNOFF_STEPS = signoff-eco-command signoff-eco-verify signoff-eco-check signoff-eco-pin-order signoff-kit-update
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
+COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-compact-floorplan signoff-compact-targets \
+  signoff-compact-pin-order signoff-compact-cells
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD)
 	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: the build failed, nothing was judged"; exit 1; fi
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
 	  echo "signoff: $${step#signoff-}"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $${step#signoff-}"; fi; \
 	done; \
@@ -107,7 +133,7 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-build:
-	$(MAKE) --no-print-directory final reports handoff
+	$(MAKE) --no-print-directory final reports handoff compact
 
 # only SIGNOFF PASS counts, not an open verdict
 signoff_command = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(2) 2>&1; status=$$?; \
@@ -139,7 +165,7 @@ signoff-raised-cap: $(FINAL_REPORTS)
 signoff-targets:
 	$(MAKE) --no-print-directory check-targets check-targets-fails
 
-signoff-pin-order: check-pin-order
+signoff-pin-order: check-pin-order check-pin-order-fails
 
 # the ECO's netlist through every chain and the four-state run, its cells against the frozen ones, its pins
 signoff-eco-verify:
@@ -154,3 +180,40 @@ signoff-kit-update:
 # the assertions on the design's inside, which the sign-off bench may not reach, on every run and on their bad inputs
 signoff-assertions:
 	$(MAKE) --no-print-directory bench-assertions bench-assertions-fail
+
+# the derivative in its own folder, by the same rules and scripts with its own settings
+COMPACT_BUILD = build/vcr_compact
+COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=vcr_compact BUILD=$(COMPACT_BUILD)
+.PHONY: compact compact-handoff
+compact:
+	$(COMPACT_MAKE) final reports
+compact-handoff:
+	$(COMPACT_MAKE) handoff-views
+
+signoff-compact-command:
+	$(call signoff_command,signoff/vcr_compact.toml,$(COMPACT_BUILD)/signoff.log)
+
+# the hand-off netlist through every chain and the four-state run
+signoff-compact-verify:
+	$(COMPACT_MAKE) scan-shift four-state-netlist SCAN_NETLIST=$(COMPACT_BUILD)/handoff/$(DESIGN).v \
+	  FOUR_STATE_NETLIST=$(COMPACT_BUILD)/handoff/$(DESIGN).v
+signoff-compact-floorplan:
+	$(COMPACT_MAKE) check-floorplan check-floorplan-fails
+signoff-compact-targets:
+	$(COMPACT_MAKE) check-targets check-targets-fails
+
+# the release 1.0 order on the derivative's pins, and its own positions in the integration notes
+signoff-compact-pin-order:
+	$(COMPACT_MAKE) check-pin-order check-pin-order-fails
+
+# no banned cell anywhere in the derivative, and the check seen to fail on the frozen design, which has some
+COMPACT_CELL_CHECK = python3 scripts/check_eco.py --banned $(COMPACT_BUILD)/kit/banned_cells.txt --max-slvt-pct 32 \
+  --fill $(FILL_CELLS) --other $(TAP_CELL) $(MACRO_MASTER)
+signoff-compact-cells:
+	$(COMPACT_CELL_CHECK) $(COMPACT_BUILD)/final/$(DESIGN).def
+	@mkdir -p $(COMPACT_BUILD)/tests
+	@$(COMPACT_CELL_CHECK) $(FROZEN_FINAL)/$(DESIGN).def > $(COMPACT_BUILD)/tests/frozen_cells.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(COMPACT_BUILD)/tests/frozen_cells.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: .* banned' $(COMPACT_BUILD)/tests/frozen_cells.log; then \
+	    echo "the cell check passed the frozen design"; exit 1; fi; \
+	  echo "the cell check failed on the frozen design, as it must"

@@ -5,6 +5,8 @@ import sys
 
 BEGIN = ".. pin order, written by make pin-order"
 END = ".. end of pin order"
+SECTION_BEGIN = ".. pin order of {}, written by make pin-order"
+SECTION_END = ".. end of pin order of {}"
 EDGES = ("north", "south", "west", "east")
 # a wider gap between two pins, such as a macro pair between its two channels, starts a new row
 RUN_GAP = 1.0
@@ -139,9 +141,9 @@ def edge_pins(path):
     return units, die, edges, supplies
 
 
-def table(path):
+def table(path, begin=BEGIN, end=END):
     units, die, edges, supplies = edge_pins(path)
-    lines = [BEGIN, "", "Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_order.py``.", ""]
+    lines = [begin, "", "Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_order.py``.", ""]
     lines += [".. list-table:: Edges", "   :header-rows: 1", "",
               "   * - Edge", "     - Order", "     - Layer", "     - Pins", "     - From (um)", "     - To (um)"]
     for edge in EDGES:
@@ -177,27 +179,177 @@ def table(path):
                   f"     - {', '.join(f'{width:.3f}' for width in widths)}", f"     - {pitch:.3f}",
                   f"     - {centres[0]:.3f}", f"     - {centres[-1]:.3f}",
                   f"     - {', '.join(f'{low:.3f} to {high:.3f}' for low, high in spans)}"]
-    lines += ["", END]
+    lines += ["", end]
     return "\n".join(lines) + "\n"
 
 
-def splice(document, generated):
+# markers are matched as whole lines, because the default end marker begins every named one
+def marker_lines(text, begin, end):
+    lines = text.splitlines(keepends=True)
+    offsets = [0]
+    for line in lines:
+        offsets.append(offsets[-1] + len(line))
+    starts = [index for index, line in enumerate(lines) if line.rstrip("\n") == begin]
+    if len(starts) != 1:
+        return None
+    stops = [index for index, line in enumerate(lines) if line.rstrip("\n") == end and index > starts[0]]
+    if not stops:
+        return None
+    return offsets[starts[0]], offsets[stops[0] + 1], lines[starts[0] + 1:stops[0]]
+
+
+def splice(document, generated, begin=BEGIN, end=END):
     text = open(document).read()
-    start = text.find(BEGIN)
-    stop = text.find(END)
-    if start < 0 or stop < start:
+    found = marker_lines(text, begin, end)
+    if found is None:
         raise SystemExit(f"{document} has no pin order section to replace")
-    return text[:start] + generated + text[stop + len(END) + 1:]
+    start, stop = found[:2]
+    return text[:start] + generated + text[stop:]
+
+
+def list_tables(lines):
+    tables = {}
+    stray = []
+    title = None
+    for line in lines:
+        line = line.rstrip("\n")
+        if line.startswith(".. list-table::"):
+            title = line[len(".. list-table::"):].strip()
+            tables[title] = []
+        elif title is None or not line.strip() or line.startswith("   :"):
+            continue
+        elif line.startswith("   * - "):
+            tables[title].append([line[len("   * - "):]])
+        elif line.startswith("     - ") and tables[title]:
+            tables[title][-1].append(line[len("     - "):])
+        else:
+            stray.append(line)
+    return tables, stray
+
+
+def expand(label):
+    pair = re.fullmatch(r"``([^`\[\]\s]+)\[k\]``, ``([^`\[\]\s]+)\[k\]`` for k = (\d+) to (\d+)", label)
+    if pair:
+        first, last = int(pair.group(3)), int(pair.group(4))
+        step = 1 if last >= first else -1
+        return [f"{base}[{bit}]" for bit in range(first, last + step, step) for base in pair.group(1, 2)]
+    bus = re.fullmatch(r"``([^`\[\]\s]+)\[(\d+):(\d+)\]``", label)
+    if bus:
+        first, last = int(bus.group(2)), int(bus.group(3))
+        step = 1 if last >= first else -1
+        return [f"{bus.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+    bit = re.fullmatch(r"``([^`\[\]\s]+)\[(\d+)\]``", label)
+    if bit:
+        return [f"{bit.group(1)}[{bit.group(2)}]"]
+    single = re.fullmatch(r"``([^`\[\]\s]+)``", label)
+    if single:
+        return [single.group(1)]
+    return None
+
+
+# pin names of each edge in the release table, or why it can't be read
+def release_order(document):
+    found = marker_lines(open(document).read(), BEGIN, END)
+    if found is None:
+        return None, [f"{document} has no pin order section between \"{BEGIN}\" and \"{END}\""]
+    tables, stray = list_tables(found[2])
+    problems = [f"{document} has a line in its pin order section that can't be read: {line.strip()}" for line in stray]
+    summary = tables.get("Edges")
+    counts = {}
+    if not summary or summary[0][:4] != ["Edge", "Order", "Layer", "Pins"]:
+        problems.append(f"{document} has no Edges table in its pin order section")
+    else:
+        for row in summary[1:]:
+            edge = row[0].lower()
+            if edge not in EDGES or len(row) < 4 or not row[3].isdigit() or edge in counts:
+                problems.append(f"{document} Edges row {' | '.join(row)} can't be read")
+                continue
+            counts[edge] = int(row[3])
+    order = {}
+    for edge in EDGES:
+        rows = tables.get(f"{edge.capitalize()} edge")
+        if rows is None:
+            if edge in counts:
+                problems.append(f"{document} gives {counts[edge]} pins on the {edge} edge and has no table of them")
+            continue
+        if not rows or rows[0][:2] != ["Ports", "Pins"]:
+            problems.append(f"{document} {edge} edge table has no Ports and Pins header")
+            continue
+        names = []
+        for row in rows[1:]:
+            pins = expand(row[0])
+            if pins is None or len(row) < 2 or not row[1].isdigit():
+                problems.append(f"{document} {edge} edge row {' | '.join(row)} can't be read")
+                continue
+            if len(pins) != int(row[1]):
+                problems.append(f"{document} {edge} edge row {row[0]} gives {row[1]} pins and expands to {len(pins)}")
+            names += pins
+        if not names:
+            problems.append(f"{document} lists no pins on the {edge} edge")
+        elif edge not in counts:
+            problems.append(f"{document} Edges table has no {edge} row")
+        elif counts[edge] != len(names):
+            problems.append(f"{document} Edges table gives {counts[edge]} pins on the {edge} edge, its rows {len(names)}")
+        order[edge] = names
+    if not order and not problems:
+        problems.append(f"{document} lists no edge in its pin order section")
+    seen = {}
+    for edge, names in order.items():
+        for name in names:
+            if name in seen:
+                problems.append(f"{document} lists {name} on the {seen[name]} edge and again on the {edge} edge")
+            seen.setdefault(name, edge)
+    return order, problems
+
+
+def order_differences(def_file, document):
+    order, problems = release_order(document)
+    if problems:
+        return problems
+    edges = edge_pins(def_file)[2]
+    for edge in EDGES:
+        placed = [pin["name"] for pin in edges[edge]]
+        listed = order.get(edge, [])
+        if placed == listed:
+            continue
+        start = "west" if edge in ("north", "south") else "south"
+        index = next((index for index, pair in enumerate(zip(placed, listed)) if pair[0] != pair[1]),
+                     min(len(placed), len(listed)))
+        here = placed[index] if index < len(placed) else "no pin"
+        there = listed[index] if index < len(listed) else "no pin"
+        moved = sum(1 for pair in zip(placed, listed) if pair[0] != pair[1])
+        problems.append(f"{edge} edge, pin {index + 1} from the {start}: {def_file} has {here}, {document} has {there} "
+                        f"({len(placed)} and {len(listed)} pins, {moved} of the common positions differ)")
+    return problems
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", nargs="?")
     parser.add_argument("--update", metavar="RST")
     parser.add_argument("--check", metavar="RST")
     parser.add_argument("--csv", metavar="FILE")
+    parser.add_argument("--section", metavar="NAME")
+    parser.add_argument("--check-order", metavar="RST")
+    parser.add_argument("--write-order", nargs=2, metavar=("RST", "FILE"),
+                        help="the release order of RST, a line for each pin with its edge")
     options = parser.parse_args()
-    generated = table(options.def_file)
+    if options.write_order:
+        order, problems = release_order(options.write_order[0])
+        for problem in problems:
+            print(f"pin order: FAIL, {problem}")
+        if problems:
+            sys.exit(1)
+        with open(options.write_order[1], "w") as stream:
+            for edge in EDGES:
+                stream.write("".join(f"{edge} {name}\n" for name in order.get(edge, [])))
+        print(f"pin order: release order of {options.write_order[0]} written to {options.write_order[1]}")
+        return
+    if not options.def_file:
+        parser.error("a DEF is needed")
+    begin, end = (SECTION_BEGIN.format(options.section), SECTION_END.format(options.section)) \
+        if options.section else (BEGIN, END)
+    generated = table(options.def_file, begin, end)
     if options.csv:
         units, die, edges, supplies = edge_pins(options.def_file)
         with open(options.csv, "w") as stream:
@@ -206,17 +358,24 @@ def main():
                 for index, pin in enumerate(edges[edge]):
                     stream.write(f"{edge},{index},{pin['name']},{pin['direction'].lower()},{pin['layer']},{pin['along']:.3f}\n")
     if options.update:
-        updated = splice(options.update, generated)
+        updated = splice(options.update, generated, begin, end)
         with open(options.update, "w") as stream:
             stream.write(updated)
         print(f"pin order: {options.update} updated from {options.def_file}")
     elif options.check:
-        if splice(options.check, generated) != open(options.check).read():
+        if splice(options.check, generated, begin, end) != open(options.check).read():
             print(f"pin order: FAIL, {options.check} differs from {options.def_file} (run make pin-order)")
             sys.exit(1)
         print(f"pin order: PASS, {options.check} matches {options.def_file}")
-    elif not options.csv:
+    elif not options.csv and not options.check_order:
         sys.stdout.write(generated)
+    if options.check_order:
+        problems = order_differences(options.def_file, options.check_order)
+        for problem in problems:
+            print(f"pin order: FAIL, {problem}")
+        if problems:
+            sys.exit(1)
+        print(f"pin order: PASS, {options.def_file} keeps the order of {options.check_order}")
 
 
 if __name__ == "__main__":
