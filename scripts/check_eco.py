@@ -5,9 +5,9 @@ import fnmatch
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Compare the cells of the ECO's layout with the frozen layout.")
-parser.add_argument("frozen_def")
-parser.add_argument("eco_def")
+parser = argparse.ArgumentParser(description="Compare the cells of the ECO's layout with the frozen layout, or judge "
+                                 "the cells of one layout alone.")
+parser.add_argument("defs", nargs="+", metavar="DEF", help="the frozen layout and the ECO's, or one layout alone")
 parser.add_argument("--banned", required=True, help="the banned cells, one a line")
 parser.add_argument("--min-kept-pct", type=float, default=85.0)
 parser.add_argument("--max-slvt-pct", type=float, default=32.0)
@@ -59,8 +59,11 @@ with open(args.banned) as stream:
 if not banned:
     raise SystemExit(f"FAIL: {args.banned} lists no cells")
 
-frozen = {n: c for n, c in components(args.frozen_def).items() if not matches(c[0], args.fill)}
-eco = {n: c for n, c in components(args.eco_def).items() if not matches(c[0], args.fill)}
+if len(args.defs) > 2:
+    raise SystemExit("FAIL: give the frozen layout and the ECO's, or one layout")
+alone = len(args.defs) == 1
+eco = {n: c for n, c in components(args.defs[-1]).items() if not matches(c[0], args.fill)}
+frozen = {} if alone else {n: c for n, c in components(args.defs[0]).items() if not matches(c[0], args.fill)}
 
 kept = moved = resized = removed = 0
 replaced = collections.Counter()
@@ -92,16 +95,19 @@ if args.changed:
 left = collections.Counter(c[0] for c in eco.values() if c[0] in banned)
 
 total = len(frozen)
-kept_pct = 100.0 * kept / total
-print(f"eco check: {total} frozen cells and {len(eco)} in the ECO, fill left out")
-print(f"eco check: {kept} kept on their master and place ({kept_pct:.2f}%, at least {args.min_kept_pct:.1f}% wanted)")
-print(f"eco check: {sum(replaced.values())} replaced, {resized} resized, {moved} moved, {removed} removed, "
-      f"{sum(added.values())} added")
+kept_pct = 100.0 * kept / total if total else 0.0
+if alone:
+    print(f"eco check: {len(eco)} cells in {args.defs[0]}, fill left out, judged alone")
+else:
+    print(f"eco check: {total} frozen cells and {len(eco)} in the ECO, fill left out")
+    print(f"eco check: {kept} kept on their master and place ({kept_pct:.2f}%, at least {args.min_kept_pct:.1f}% wanted)")
+    print(f"eco check: {sum(replaced.values())} replaced, {resized} resized, {moved} moved, {removed} removed, "
+          f"{sum(added.values())} added")
 for master, count in sorted(replaced.items()):
     print(f"eco check: replaced {master}: {count}")
 for text, count in sorted(replaced_by.items()):
     print(f"eco check: replaced {text}: {count}")
-for master, count in added.most_common(8):
+for master, count in ([] if alone else added.most_common(8)):
     print(f"eco check: added {master}: {count}")
 
 cells = [c for c in eco.values() if not matches(c[0], args.other)]
@@ -109,9 +115,9 @@ slvt_pct = 100.0 * sum(c[0].endswith(args.slvt_suffix) for c in cells) / len(cel
 print(f"eco check: SLVT {slvt_pct:.2f}% of {len(cells)} cells, at most {args.max_slvt_pct:.1f}% allowed")
 
 if left:
-    failures.append(f"{sum(left.values())} banned cells in the ECO: " +
+    failures.append(f"{sum(left.values())} banned cells in {args.defs[-1]}: " +
                     ", ".join(f"{m} {n}" for m, n in left.most_common(5)))
-if kept_pct < args.min_kept_pct:
+if not alone and kept_pct < args.min_kept_pct:
     failures.append(f"{kept_pct:.2f}% of the frozen cells kept, under {args.min_kept_pct:.1f}%")
 if slvt_pct > args.max_slvt_pct:
     failures.append(f"SLVT {slvt_pct:.2f}% of the cells, over {args.max_slvt_pct:.1f}%")

@@ -47,9 +47,16 @@ proc fail_each {items message} {
 
 # targets of the specification
 set target_ratio 4.0
-set target_utilization 52
-set utilization_low 48.0
-set utilization_high 60.0
+# the derivative is sized by its outline, and its utilization follows from it
+if {$::env(LEVEL) eq "vcr_compact"} {
+  set target_die_area 20000.0
+  set utilization_low 62.0
+  set utilization_high 76.0
+} else {
+  set target_utilization 52
+  set utilization_low 48.0
+  set utilization_high 60.0
+}
 set target_channel 12.0
 set target_chain_limit 400
 set target_chain_count 40
@@ -68,8 +75,11 @@ set pair_centre_tolerance 0.02
 
 # settings of the flow
 if {$::env(ASPECT_RATIO) != $target_ratio} { fail "ASPECT_RATIO is $::env(ASPECT_RATIO), not $target_ratio" }
-if {$::env(CORE_UTILIZATION) != $target_utilization} {
+if {[info exists target_utilization] && $::env(CORE_UTILIZATION) != $target_utilization} {
   fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not the $target_utilization% start"
+}
+if {[info exists target_die_area] && (![info exists ::env(DIE_AREA_MAX)] || $::env(DIE_AREA_MAX) > $target_die_area)} {
+  fail "DIE_AREA_MAX is [expr {[info exists ::env(DIE_AREA_MAX)] ? $::env(DIE_AREA_MAX) : {unset}}], not within $target_die_area um2"
 }
 if {$::env(MACRO_CHANNEL) < $target_channel} { fail "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, under $target_channel um" }
 if {$::env(MACRO_HALO) <= 0} { fail "MACRO_HALO is $::env(MACRO_HALO) um" }
@@ -94,6 +104,9 @@ set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 note [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+if {[info exists target_die_area] && $die_width * $die_height > $target_die_area} {
+  fail [format "die is %.1f um2, over %.1f um2" [expr {$die_width * $die_height}] $target_die_area]
+}
 if {abs($die_width / $die_height - $target_ratio) > 0.01 * $target_ratio} {
   fail [format "die is %.3f by %.3f um, a ratio of %.3f, not %.1f with the long edges north and south" \
     $die_width $die_height [expr {$die_width / $die_height}] $target_ratio]
