@@ -207,12 +207,12 @@ signoff-compact-pin-order:
 	$(COMPACT_MAKE) check-pin-order check-pin-order-fails
 
 # no banned cell anywhere in the derivative, and the check seen to fail on the frozen design, which has some
-COMPACT_CELL_CHECK = python3 scripts/check_eco.py --banned $(COMPACT_BUILD)/kit/banned_cells.txt --max-slvt-pct 32 \
+COMPACT_CELL_CHECK_ARGS = --banned $(COMPACT_BUILD)/kit/banned_cells.txt --max-slvt-pct 32 \
   --fill $(FILL_CELLS) --other $(TAP_CELL) $(MACRO_MASTER)
 signoff-compact-cells:
-	$(COMPACT_CELL_CHECK) $(COMPACT_BUILD)/final/$(DESIGN).def
+	python3 scripts/check_eco.py $(COMPACT_BUILD)/final/$(DESIGN).def $(COMPACT_CELL_CHECK_ARGS)
 	@mkdir -p $(COMPACT_BUILD)/tests
-	@$(COMPACT_CELL_CHECK) $(FROZEN_FINAL)/$(DESIGN).def > $(COMPACT_BUILD)/tests/frozen_cells.log 2>&1; status=$$?; \
+	@python3 scripts/check_eco.py $(FROZEN_FINAL)/$(DESIGN).def $(COMPACT_CELL_CHECK_ARGS) > $(COMPACT_BUILD)/tests/frozen_cells.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(COMPACT_BUILD)/tests/frozen_cells.log; \
 	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: .* banned' $(COMPACT_BUILD)/tests/frozen_cells.log; then \
 	    echo "the cell check passed the frozen design"; exit 1; fi; \
