@@ -476,6 +476,10 @@ typical-only view with the 10% derate and are estimates.
      - 890
      - 2222 - 890 - 33 = 1299
      - 1237
+   * - ``clk`` register to ``s_axi_`` output
+     - 890 out
+     - 1111 - 890 - 33 = 188
+     - 179
    * - Register to register, ``clk``
      - none
      - 1111 - 33 = 1078
@@ -498,6 +502,13 @@ The macro asks 50 ps of hold at every corner, and the hold uncertainty adds
 FF, and the macro clock arrives 20 to 30 ps early at both SS and FF (see
 Clock tree), which together cover the 58 ps. The free-list recurrence and the offer refill are
 the critical loops.
+
+A ``clk`` register that drives an ``s_axi_`` output, such as the reset term
+that holds the AXI ready outputs low, can launch on the ``clk`` edge between
+two ``aclk`` edges, and the next ``aclk`` edge follows 1111 ps later. Its
+budget is therefore that of one core period, not of an ``aclk`` period. No
+exception covers it, and the timing of both clocks as one family holds it
+to that budget.
 
 Sizes
 -----
@@ -875,6 +886,189 @@ limits, gives every corner the raised extraction rules, and holds the ports,
 pin shapes, pin order, outline and clock tree to the frozen layout. The
 frozen cells kept on their master and place and the banned cells left are
 counted by the project's own check from the two layouts.
+
+Derivative vcr_compact
+----------------------
+
+``vcr_compact`` is the RTL of release 1.0 (``POOL`` = 96) in a 4:1 die of
+at most 20,000 um2 with its long edges north and south and the same pins on
+the same edges in the same order. It is synthesized and laid out on the updated
+kit, so the banned cells are never used and M1 to M7 capacitance is 12%
+higher in the RC of synthesis, placement and repair and in extraction.
+The outline sets its starting utilization, 67.0% in place of the 52% of
+``vcr``, which would need a core of (8,445.9 + 3,370.8) / 0.52 = 22,724
+um2, more than the whole die. Every other target, and every script, is that
+of ``vcr``. The floorplan is sized by ``DIE_AREA_MAX`` in place of
+``CORE_UTILIZATION``, and the floorplan check holds the derivative to its
+outline and to a utilization of 62 to 76%.
+
+Outline
+~~~~~~~
+
+Synthesis on the updated kit gives 55,835 instances and 8,445.9 um2 of
+cells with flops counted as scan flops (8,421.6 um2 in release 1.0), and
+the macros take 3,370.8 um2. The margin stays 2.16 um, the least common
+multiple of the 0.27 um row and the 0.048 um M4 and M5 pitch, so that a
+macro flush with a core edge keeps its M4 pins on tracks. The floorplan
+snaps a margin that is not a multiple of 0.27 um to the rows. The core
+height is a whole number of eight-row steps of 2.16 um. A 4:1 die of
+20,000 um2 is at most sqrt(20,000 / 4) = 70.71 um tall, which leaves 30.7
+steps for the core, so the core is 30 steps (64.8 um, 240 rows). The die
+is 276.48 um by 69.12 um (19,110.3 um2) and the core 272.16 um by 64.8 um
+(17,636.0 um2), and the cells and macros start at 11,816.7 / 17,636.0 =
+67.0%, against 52.4% in release 1.0. A core of 31 steps (66.96 um) would
+start at 62.8%, but needs a die of 285.12 um by 71.28 um, 20,323 um2.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The pairs are placed as in section Floorplan, their centres (272.16 - 2 x
+26.36) / 5 = 43.89 um apart on the 0.432 um grid. North macros span 33.36
+um to 66.96 um in y and south macros 2.16 um to 35.76 um. Two macros need
+2 x 33.6 = 67.2 um, 2.4 um more than the core, so the rows overlap by 2.4
+um and the stagger is required. Release 1.0 had a band of 6.24 um between
+the rows, and the centre logic now lies only between the pairs. In the
+table x is counted from the west die edge, and the free width is the
+gap to the next pair east or to the core edge. A gap of 26.9 um to 27.3 um
+holds the facing 12 um channels of a north and a south pair with 2.9 um to
+3.3 um to spare.
+
+============  =====  ==================  =======  ==========  ===========  ===============
+Pair          Edge   Macros              Centre   Free width  Centre, 1.0  Free width, 1.0
+============  =====  ==================  =======  ==========  ===========  ===============
+Map V0, V1    north  20.152 to 36.872    28.512   27.344      28.512       34.256
+Epoch 0, 1    south  64.216 to 80.936    72.576   26.912      79.488       33.824
+Map V2, V3    north  107.848 to 124.568  116.208  27.344      130.032      34.256
+Epoch 2, 3    south  151.912 to 168.632  160.272  26.912      181.008      33.824
+Map PC0, PC1  north  195.544 to 212.264  203.904  27.344      231.552      34.256
+Epoch 4, 5    south  239.608 to 256.328  247.968  17.992      282.528      17.992
+============  =====  ==================  =======  ==========  ===========  ===============
+
+Pins and restore bus
+~~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps its edge and layer. The 139 rename pins with ``rs_valid``
+and ``rs_thread`` share the middle third (92.16 um to 184.32 um) less the
+channels of the middle pair and the 0.776 um of PC0's channel that reaches
+into it, 3.688 + 46.976 = 50.66 um in two stretches.
+The ROB pins end at the west edge of the middle epoch pair, 0.173 um apart
+against 0.192 um.
+
+=====  ====  ==========================  ==========================
+Edge   Pins  Span, ``vcr_compact`` (um)  Span, release 1.0 (um)
+=====  ====  ==========================  ==========================
+North  525   8.748 to 223.692 (214.94)   8.748 to 251.340 (242.59)
+South  91    136.044 to 151.836 (15.79)  153.324 to 170.604 (17.28)
+West   108   19.164 to 49.980 (30.82)    23.484 to 54.300 (30.82)
+East   81    7.260 to 61.884 (54.62)     8.172 to 69.612 (61.44)
+=====  ====  ==========================  ==========================
+
+Spread evenly over both stretches, as in release 1.0, the 3.69 um stretch
+west of the middle pair would take 10 of these 141 pins instead of 13, and
+``rn_pred_arch[0:2]`` would move east of 128 restore pins, as they did in
+run r10. The pin script therefore splits the rename pins at each map pair
+by the order that the integration notes give for release 1.0: 13 pins west
+of the middle pair at 0.284 um and 128 east of it at 0.367 um. Every edge
+then keeps the order of release 1.0.
+
+Each channel has 12 / 0.048 = 250 M5 tracks, less four or five 0.12 um
+supply straps, and carries the 64 restore bits of the macro that faces it,
+0.171 um apart on average. The middle and east pairs' pins move west with their
+pairs by 13.82 um and 27.65 um. A map macro's read data pins lie in its
+lowest 9.1 um, so the read data rise 26.6 um to 35.7 um to the north edge,
+as in release 1.0, because the macros stand flush with the north core
+edge, and the smaller height does not shorten the bus. On the sign-off
+parasitics of run r11 the worst ``rs_map`` path, ``map_q[207]`` to
+``rs_map[207]``, has +170.1 ps at SS: 344.3 ps of cells, 3.9 ps of wire
+and a launch clock 4.8 ps late against the mean. The cell delay is mostly
+the output buffer driving the 5 fF load and its own wire of 12.3 fF, so the
+12% rise costs this stage about 20 ps. The worst read register to restore
+register path has +601.5 ps.
+
+Grid and static drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grid settings are unchanged (M5 and M6 straps at 5.4 um, M7 at 21.6
+um, the M8 and M9 mesh at 10.8 um), and the M9 pins have 25 ``VDD`` and 26
+``VSS`` straps against 28 and 29. Release 1.0 takes 80.7 mW, 60.4 mW of it in the macros,
+and 81.1 mW in its ECO at the raised capacitance with the same drop. The
+115.3 mA at 0.7 V is 4.77 mA per 1,000 um2 over its die and 6.03 mA over
+19,110.3 um2, 1.266 times as dense. The pins keep their pitch, so the drop
+follows the local density, and the 2.12% and 1.50% of release 1.0 scale to
+an estimated 2.68% (18.8 mV) on ``VDD`` and 1.90% (13.3 mV) on ``VSS``. The
+cells alone draw their power from the core less the macros, 14,265 um2
+instead of 19,155 um2, 1.343 times as dense, and at the ECO's 81.1 mW the
+``VDD`` drop would scale to an estimated 2.85% (19.9 mV) if its worst point
+lay among them, 1.1 mV under the limit. The sign-off run decides. Run r10
+measured 2.05% on ``VDD`` and 1.61% on ``VSS``, with the worst point of
+both rails at an epoch macro, and run r11 confirms it.
+
+First layout
+~~~~~~~~~~~~
+
+The first layout of the derivative is run r10. Slacks are at SS with the
+derates, before and after the repair on the first global routes.
+
+======================================  ==============================  ==============================
+Figure                                  r10                             Release 1.0
+======================================  ==============================  ==============================
+Routing resources used                  35.6% (M4 54.2%, M6 49.1%)      29.5% (M4 45.9%, M6 41.2%)
+Overflow of the first routes            18,842 tracks on 11,794 edges   16,883 tracks on 10,092 edges
+Left after the extra iterations         19 edges, none short of tracks  23 edges, none short of tracks
+Tightest area                           121% at (122.0, 35.3) um        122% at (122.0, 65.0) um
+Share of the die above 100%             8.6%                            6.1%
+Worst setup and hold before the repair  -37.52 ps, -6.37 ps             +2.57 ps, -11.78 ps
+Worst setup and hold after the repair   -1.48 ps, +5.74 ps              +20.97 ps, +5.17 ps
+======================================  ==============================  ==============================
+
+In both layouts the tightest area lies over the pin edge of a middle map
+macro, at the read data pins of V3 in r10 and the write mask pins of V2 in
+release 1.0, and no edge is left short of tracks. Before the repair the
+worst endpoint is in the free-list loop
+(``u_free_list.u_vec.g_bank[6].u_bank.free_q[19]``). The repair resizes
+4,181 cells, 2,660 of them to another threshold voltage, and leaves one
+path failing, from the ``clk`` reset synchronizer (``u_reset_sync``) to
+``s_axi_wready``. Figures through a macro are estimates.
+
+=====================================  ========  ================
+Path after the repair                  r10 (ps)  Release 1.0 (ps)
+=====================================  ========  ================
+Free vector register to free vector    +136.8    +119.4
+Any path into the free vector          +59.1     +37.2
+``rn_`` input to ``rn_ready``          +11.3     +23.3
+Macro read to map read register        +772.9    +725.2
+Map read register to restore register  +688.1    +725.3
+Restore register to ``rs_map``         +123.1    +172.1
+=====================================  ========  ================
+
+Both r10 and r11 routed with no overflow and no router violation, and both
+pass sign-off's timing. Sign-off gave r10 +50.5 ps of setup at SS and +6.9
+ps of hold at FF. Run r11, with the rename pins split by the release order
+and the macro clock gates bounded in slew, gives +22.9 ps and +10.8 ps. Its
+worst setup path runs from ``rn_vec_valid[4]`` through the offer selection
+into the free vector of vector bank 5, with 445 ps outside the block,
+501.4 ps of cells and 32.4 ps of wire. The free-list recurrence itself
+(free vector to free vector) is not among the worst paths.
+
+Scan and clock tree
+~~~~~~~~~~~~~~~~~~~
+
+``K`` stays 40, with 39 chains on ``clk`` and one on ``aclk``, stitched
+again from whole clock leaves after the tree, and in r10 they hold at most
+368 flops (371 in release 1.0). Clock slew is held to 55 ps at TT by the
+derivative's sign-off configuration, 5 ps inside the 60 ps limit, because
+the ECO of release 1.0 reached 59.0 ps. That worst pin was a pointer-table
+flop, not a macro clock pin, which the sign-off slew check does not count.
+Each macro clock gate is still sized for its slew as well as its lead: a
+size whose macro clock pin slews past 55 ps at SS, and so past 55 ps at TT
+too, is taken only when no size stays within it, and only then does the
+lead decide. In run r11 every macro clock pin slews at most 53.7 ps at SS,
+and the worst register clock pin 44.6 ps at TT. The slew bound costs
+lead: on the extracted wires of r11 the leads span 17.6 to 42.9 ps, and 12
+of the 48 lie outside the 20 to 30 ps band (2 in release 1.0). A lead over
+30 ps only adds hold margin at the macro inputs, and the macro inputs keep
+several hundred ps of setup, so the band is left as the aim. Port registers
+stay within 20 ps of the mean arrival (12.2 ps in r11).
 
 Verification
 ------------
