@@ -9,7 +9,9 @@ case that was found, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Every test and run
 named here is listed in the verification plan of the *Jawor-VCR
 specification*. Rows R1 to R10 and m1 to m15 come from the first review of
-the plan, and rows S1 to S4 from a second review of the fixed plan.
+the plan, rows S1 to S4 from a second review of the fixed plan, and rows D1
+to D6 from the review of the section Derivative vcr_compact, read with the
+plan of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,70 @@ the plan, and rows S1 to S4 from a second review of the fixed plan.
        the ports cannot otherwise check.
      - ``test=errors``
      - fault found by the bench and fixed in 698dfff, then passed
+   * - D1
+     - The section said that every target but the outline is that of
+       ``vcr``, which includes the 52% starting utilization. At 52% the
+       core alone would need (8,445.9 + 3,370.8) / 0.52 = 22,724 um2, more
+       than the 20,000 um2 die.
+     - serious
+     - The outline sets the derivative's starting utilization, 67.0%, and
+       the section names it as the one floorplan figure that differs. The
+       floorplan is sized by ``DIE_AREA_MAX`` in place of
+       ``CORE_UTILIZATION``, and the floorplan check holds the derivative
+       to its outline and to 62 to 76%.
+     - The floorplan and scan check of ``vcr_compact``, in CI and in
+       ``make signoff``
+     - passed (r11)
+   * - D2
+     - Pins spread evenly over the rename span put 10 of the 13 pins that
+       release 1.0 has west of the middle map pair there, so
+       ``rn_pred_arch[0:2]`` moved east of 128 restore pins. The span was
+       also given as 51.44 um, with 0.776 um of PC0's channel in it.
+     - serious
+     - The pin script splits the rename pins at each map pair by the order
+       that the integration notes give for release 1.0: 13 pins west of
+       the middle pair at 0.284 um, 128 east of it at 0.367 um. The span
+       is 50.66 um, and the channels are cut out of it.
+     - Order check of the derivative's DEF against the release table
+       (``make check-pin-order``), with its failing demonstration
+     - failed in r10, passed (r11)
+   * - D3
+     - The static drop was estimated from the cell density over the die
+       less the macros and from the frozen design's power. Over the core
+       less the macros and at the ECO's 81.1 mW, ``VDD`` scales to 2.85%,
+       1.1 mV under the limit.
+     - minor
+     - The estimate is restated on that basis, and the sign-off drop decides.
+     - Sign-off ``ir`` check of ``vcr_compact``
+     - passed, 2.05% ``VDD`` and 1.61% ``VSS`` (r10)
+   * - D4
+     - A flop of 35 ps clock-to-output with a 20 ps macro clock lead gives
+       55 ps against the 58 ps of macro hold and uncertainty, and a feeding
+       flop on a leaf 20 ps early sees no lead at all.
+     - minor
+     - No change. The lead is a mean, and hold repair buffers the few
+       macro inputs that it leaves short, which sign-off hold at FF judges.
+     - Sign-off hold at FF, and the count of hold buffers that drive a
+       macro input
+     - passed, +6.9 ps hold, 24 buffers at macro inputs against 11 (r11)
+   * - D5
+     - The budget table lacked the ``clk`` register to ``s_axi_`` output
+       path. Launched between two ``aclk`` edges, it has 1111 - 890 - 33 =
+       188 ps, not 1299 ps, and it was the one path left failing after the
+       first repair of r10 (-1.48 ps, ``u_reset_sync`` to
+       ``s_axi_wready``).
+     - minor
+     - The row is added to the section Timing budget. The RTL stays frozen,
+       and repair closes the path without an exception.
+     - Sign-off setup at SS in ``func``
+     - passed (r10 and r11)
+   * - D6
+     - The restore bus was said to be shorter because its registers lie
+       higher, which cannot shorten a path that rises steadily to the pin,
+       and the slack lost at +12% capacitance was not explained.
+     - minor
+     - The section gives the worst ``rs_map`` path of the sign-off
+       parasitics split into clock, cells and wire, in place of the wire
+       length argument.
+     - ``make worst-paths`` on the derivative
+     - reported (r11)
