@@ -19,14 +19,21 @@ routed designs. Every figure through one of the twelve
 ``fakeregfile_128x64`` macros rests on the macro's typical-only Liberty view
 and is an estimate.
 
+A third design, the derivative ``vcr_compact``, is the same RTL laid out
+from synthesis on the updated kit in a die of 276.48 um by 69.12 um
+(19,110.3 um2 against 24,186.5 um2), with the same pins on the same edges
+in the same order. Its positions are given in Pin positions of vcr_compact
+below, and it is signed off by ``make signoff`` with the other two.
+
 Views
 -----
 
 ``make handoff`` writes the views of the frozen design into
 ``build/vcr/handoff`` and those of the ECO into ``build/vcr_eco/handoff``,
-each from its own routed database. The two folders hold the same files. The
-ECO's parasitics and timing reports are extracted with the updated kit's
-rules.
+each from its own routed database, and those of the derivative into
+``build/vcr_compact/handoff``. The three folders hold the same files. The
+ECO's and the derivative's parasitics and timing reports are extracted with
+the updated kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +586,394 @@ Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_orde
      - 2.151 to 75.609
 
 .. end of pin order
+
+Pin positions of vcr_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``vcr_compact`` is 276.48 um by 69.12 um. It has the same
+pins on the same edges and layers in the same order as the tables above,
+and only their positions move with the smaller outline and its macro pairs.
+Rename's pins lie in the middle third of its north edge (92.16 um to 184.32
+um), and the pins that the tables above put west of the middle map pair
+stay west of it. ``make check-pin-order`` holds the derivative's placed
+design to the order above and to the positions below, and ``make signoff``
+runs it on every build.
+
+.. pin order of vcr_compact, written by make pin-order
+
+Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_order.py``.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - North
+     - west to east
+     - M5
+     - 525
+     - 8.748
+     - 223.692
+   * - South
+     - west to east
+     - M5
+     - 91
+     - 136.044
+     - 151.836
+   * - West
+     - south to north
+     - M4
+     - 108
+     - 19.164
+     - 49.980
+   * - East
+     - south to north
+     - M4
+     - 81
+     - 7.260
+     - 61.884
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``rs_map[0:63]``
+     - 64
+     - 8.748
+     - 19.548
+   * - ``rs_map[64:127]``
+     - 64
+     - 37.452
+     - 48.300
+   * - ``rs_thread``
+     - 1
+     - 92.316
+     - 92.316
+   * - ``rs_valid``
+     - 1
+     - 92.604
+     - 92.604
+   * - ``rn_cfg_arch[0:1]``
+     - 2
+     - 92.892
+     - 93.132
+   * - ``rn_cfg_offer[0:3]``
+     - 4
+     - 93.420
+     - 94.284
+   * - ``rn_cfg_offer_valid[0:1]``
+     - 2
+     - 94.572
+     - 94.860
+   * - ``rn_pred_arch[0:2]``
+     - 3
+     - 95.148
+     - 95.724
+   * - ``rs_map[128:191]``
+     - 64
+     - 96.444
+     - 107.244
+   * - ``rs_map[192:255]``
+     - 64
+     - 125.148
+     - 135.996
+   * - ``rn_pred_arch[3:7]``
+     - 5
+     - 136.764
+     - 138.204
+   * - ``rn_pred_offer[0:13]``
+     - 14
+     - 138.588
+     - 143.340
+   * - ``rn_pred_offer_valid[0:1]``
+     - 2
+     - 143.724
+     - 144.108
+   * - ``rn_slot_offer[0:6]``
+     - 7
+     - 144.444
+     - 146.652
+   * - ``rn_slot_offer_valid[0:1]``
+     - 2
+     - 147.036
+     - 147.372
+   * - ``rn_vec_arch[0:19]``
+     - 20
+     - 147.756
+     - 154.716
+   * - ``rn_cfg_valid``
+     - 1
+     - 155.100
+     - 155.100
+   * - ``rn_ckpt``
+     - 1
+     - 155.484
+     - 155.484
+   * - ``rn_pred_valid[0:1]``
+     - 2
+     - 155.820
+     - 156.204
+   * - ``rn_thread``
+     - 1
+     - 156.588
+     - 156.588
+   * - ``rn_valid``
+     - 1
+     - 156.924
+     - 156.924
+   * - ``rn_ready[0:1]``
+     - 2
+     - 157.308
+     - 157.692
+   * - ``rn_vec_valid[0:5]``
+     - 6
+     - 158.028
+     - 159.852
+   * - ``rn_vec_arch[20:29]``
+     - 10
+     - 160.236
+     - 163.548
+   * - ``rn_vec_offer[0:47]``
+     - 48
+     - 163.932
+     - 181.164
+   * - ``rn_vec_offer_valid[0:5]``
+     - 6
+     - 181.548
+     - 183.372
+   * - ``rs_map[256:311]``
+     - 56
+     - 184.140
+     - 193.596
+   * - ``rs_map[368:375]``
+     - 8
+     - 193.740
+     - 194.940
+   * - ``rs_map[312:367]``
+     - 56
+     - 212.844
+     - 222.300
+   * - ``rs_map[376:383]``
+     - 8
+     - 222.492
+     - 223.692
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``br_ckpt[0:6]``
+     - 7
+     - 136.044
+     - 137.196
+   * - ``br_mispredict``
+     - 1
+     - 137.388
+     - 137.388
+   * - ``br_ready``
+     - 1
+     - 137.580
+     - 137.580
+   * - ``br_thread``
+     - 1
+     - 137.772
+     - 137.772
+   * - ``br_valid``
+     - 1
+     - 137.964
+     - 137.964
+   * - ``clk``
+     - 1
+     - 138.156
+     - 138.156
+   * - ``rst_n``
+     - 1
+     - 138.348
+     - 138.348
+   * - ``rob_cfg_id[0:3]``
+     - 4
+     - 138.540
+     - 139.020
+   * - ``rob_cfg_valid``
+     - 1
+     - 139.212
+     - 139.212
+   * - ``rob_pred_id[0:13]``
+     - 14
+     - 139.404
+     - 141.612
+   * - ``rob_pred_valid[0:1]``
+     - 2
+     - 141.804
+     - 141.996
+   * - ``rob_ready``
+     - 1
+     - 142.140
+     - 142.140
+   * - ``rob_thread``
+     - 1
+     - 142.332
+     - 142.332
+   * - ``rob_valid``
+     - 1
+     - 142.476
+     - 142.476
+   * - ``rob_vec_id[0:47]``
+     - 48
+     - 142.668
+     - 150.780
+   * - ``rob_vec_valid[0:5]``
+     - 6
+     - 150.972
+     - 151.836
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``s_axi_araddr[0:11]``
+     - 12
+     - 19.164
+     - 22.332
+   * - ``s_axi_arready``
+     - 1
+     - 22.620
+     - 22.620
+   * - ``s_axi_arvalid``
+     - 1
+     - 22.908
+     - 22.908
+   * - ``s_axi_awaddr[0:11]``
+     - 12
+     - 23.196
+     - 26.364
+   * - ``s_axi_awready``
+     - 1
+     - 26.652
+     - 26.652
+   * - ``s_axi_awvalid``
+     - 1
+     - 26.940
+     - 26.940
+   * - ``s_axi_bready``
+     - 1
+     - 27.228
+     - 27.228
+   * - ``s_axi_bresp[0:1]``
+     - 2
+     - 27.516
+     - 27.804
+   * - ``s_axi_bvalid``
+     - 1
+     - 28.092
+     - 28.092
+   * - ``s_axi_rdata[0:20]``
+     - 21
+     - 28.380
+     - 34.140
+   * - ``aclk``
+     - 1
+     - 34.428
+     - 34.428
+   * - ``aresetn``
+     - 1
+     - 34.716
+     - 34.716
+   * - ``s_axi_rdata[21:31]``
+     - 11
+     - 35.004
+     - 37.884
+   * - ``s_axi_rready``
+     - 1
+     - 38.172
+     - 38.172
+   * - ``s_axi_rresp[0:1]``
+     - 2
+     - 38.460
+     - 38.748
+   * - ``s_axi_rvalid``
+     - 1
+     - 39.036
+     - 39.036
+   * - ``s_axi_wdata[0:31]``
+     - 32
+     - 39.324
+     - 48.252
+   * - ``s_axi_wready``
+     - 1
+     - 48.540
+     - 48.540
+   * - ``s_axi_wstrb[0:3]``
+     - 4
+     - 48.828
+     - 49.692
+   * - ``s_axi_wvalid``
+     - 1
+     - 49.980
+     - 49.980
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 19
+     - 40
+     - 7.260
+     - 33.900
+   * - ``scan_en``
+     - 1
+     - 34.572
+     - 34.572
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 20 to 39
+     - 40
+     - 35.244
+     - 61.884
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First x (um)
+     - Last x (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 25
+     - 1.600
+     - 10.800
+     - 9.560
+     - 268.760
+     - 2.151 to 66.969
+   * - ``VSS``
+     - M9
+     - 26
+     - 1.600
+     - 10.800
+     - 4.160
+     - 274.160
+     - 2.151 to 66.969
+
+.. end of pin order of vcr_compact
 
 Port budgets
 ------------
