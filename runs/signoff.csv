@@ -14,6 +14,21 @@ vcr,setup_slack_ns,0.064434
 vcr,synth_cells,55704
 vcr,timed_endpoints,57766
 vcr,wire_length_um,573314
+vcr_compact,bench_rename_groups_per_cycle,0.9925
+vcr_compact,bench_restore_cycles,6
+vcr_compact,bench_single_thread_groups_per_cycle,0.997
+vcr_compact,cell_area_um2,9444.4
+vcr_compact,core_area_um2,17636
+vcr_compact,die_area_um2,19110.3
+vcr_compact,excepted_endpoints,0
+vcr_compact,exceptions,2
+vcr_compact,hold_slack_ns,0.010837
+vcr_compact,period_ns,1.1111
+vcr_compact,power_mw,81.0294
+vcr_compact,setup_slack_ns,0.022899
+vcr_compact,synth_cells,55823
+vcr_compact,timed_endpoints,57766
+vcr_compact,wire_length_um,545257
 vcr_eco,bench_rename_groups_per_cycle,0.9925
 vcr_eco,bench_restore_cycles,6
 vcr_eco,bench_single_thread_groups_per_cycle,0.997
