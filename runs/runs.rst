@@ -109,3 +109,33 @@ without the macros.
      - 0 beyond the stock markers in 198 (frozen) and 194 (ECO) of 256 windows
      - as r08
      - ``r09-drc-coverage.rst``
+   * - r10
+     - 6891074 without the pin split and the slew bound
+     - ``vcr_compact`` to GDS, sign-off without the function group
+     - +50.5 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +6.9 (sign-off, func FF)
+     - 19 edges over derated capacity, none short
+     - 0 router violations, DRC not run
+     - 9,349
+     - ``r10-compact-first-layout.rst``
+   * - r11
+     - 4cfeef4
+     - ``vcr_compact``, whole sign-off, SIGNOFF PASS
+     - +22.9 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +10.8 (sign-off, func FF)
+     - 50 edges over derated capacity, none short
+     - 0 beyond the stock markers
+     - 9,444
+     - ``r11-compact-signoff.rst``
+   * - r12
+     - 4cfeef4
+     - release 1.1, three designs, SIGNOFF PASS with the release bars
+     - +64.4 (frozen), +55.9 (ECO), +22.9 (derivative)
+     - 0
+     - +10.6 (frozen), +10.4 (ECO), +10.8 (derivative)
+     - as r06, r07 and r11
+     - 0 beyond the stock markers
+     - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative)
+     - ``r12-release.rst``
