@@ -1160,7 +1160,12 @@ output is unknown after reset, the timing report at M1 to M7 capacitance
 the placed design against the floorplan and scan targets (utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers), the
 pin order of the integration notes against both designs, and the ECO's
-cell check against the frozen layout.
+cell check against the frozen layout. The same scripts run on the
+derivative ``vcr_compact``, whose floorplan check holds it to its own
+outline and utilization band, whose pins are held to the order of the
+release 1.0 table, and whose routed cells are judged alone for banned
+cells and the SLVT share. Its timing report is the extracted one at the
+raised capacitance, so it has no separate +12% report.
 
 The sign-off command checks the testbench on the RTL and on both netlists,
 coverage and mutants, equivalence, structure and clock-domain crossings,
@@ -1171,7 +1176,8 @@ DRC and LVS. Its goals hold the rename rate to at least 0.95 groups a cycle,
 the restore to at most 6 cycles and the macro area to the twelve macros. CI
 runs the testbench with coverage and mutants, the bench with its
 assertions, the flow through global placement with its equivalence check,
-and the early constraint check on every landing.
+and the early constraint check on every landing, for the frozen design and
+for the derivative.
 
 RTL freeze
 ----------
