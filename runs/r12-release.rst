@@ -72,3 +72,16 @@ also repeats byte for byte.
 
 The ``rtl`` check rests on 20,000 random cycles for 65 of 43,179 compare
 points in the frozen design and the ECO, and for 64 in the derivative.
+
+CI, ``.ci/run`` in a clean clone of 4cfeef4 with the locked files beside it
+and an empty ``HOME``, passed in 11 minutes 52 seconds with its four new
+steps for the derivative (global placement 76 s, equivalence 19 s, early
+sign-off 92 s, floorplan check 16 s):
+
+.. code-block:: text
+
+   ci: compact-global passed in 76 s
+   ci: compact-equiv passed in 19 s
+   ci: compact-early passed in 92 s
+   ci: compact-floorplan passed in 16 s
+   ci: 11 passed, 0 failed
