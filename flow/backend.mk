@@ -38,9 +38,37 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/fill/$(DESIGN).odb FORCE
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 
+# SLVT cells back to RVT or LVT where their paths keep the margins, on the levels that set VT_RECOVERY = yes
+FINAL_SOURCE = $(if $(filter yes,$(VT_RECOVERY)),vt_recovery,eco)
+ifeq ($(VT_RECOVERY),yes)
+export VT_RECOVERY_SETUP_MARGIN ?= 10
+export VT_RECOVERY_HOLD_MARGIN ?= 5
+VT_RECOVERY_VARS = CORNERS RCX_RULES VT_RECOVERY_SETUP_MARGIN VT_RECOVERY_HOLD_MARGIN
+.PHONY: vt-recovery vt-recovery-fails
+vt-recovery: $(BUILD)/vt_recovery/$(DESIGN).odb
+$(BUILD)/vt_recovery/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_SCRIPTS)/routed.tcl,$(VT_RECOVERY_VARS))
+$(BUILD)/vt_recovery/$(DESIGN).odb: $(BUILD)/vt_recovery/inputs.sha
+	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/vt_recovery.tcl > $(BUILD)/vt_recovery/vt_recovery.log 2>&1 \
+	  || { tail -30 $(BUILD)/vt_recovery/vt_recovery.log; exit 1; }
+	@grep '^vt_recovery:' $(BUILD)/vt_recovery/vt_recovery.log
+
+# a setup margin below zero lets the swaps break setup that the input met, and the stage must then fail
+VT_RECOVERY_TEST_DIR = $(BUILD)/tests/vt_recovery
+vt-recovery-fails: $(BUILD)/eco/$(DESIGN).odb
+	@mkdir -p $(VT_RECOVERY_TEST_DIR)
+	@$(BACKEND_ENV) VT_RECOVERY_SETUP_MARGIN=-100 VT_RECOVERY_TARGET_DIR=$(VT_RECOVERY_TEST_DIR) $(PNR) $(FLOW_SCRIPTS)/vt_recovery.tcl \
+	  > $(VT_RECOVERY_TEST_DIR)/vt_recovery.log 2>&1; status=$$?; \
+	  grep '^ERROR' $(VT_RECOVERY_TEST_DIR)/vt_recovery.log; \
+	  if [ $$status -eq 0 ]; then echo "the Vt recovery passed swaps that break setup"; exit 1; fi; \
+	  grep -q '^ERROR: setup at the slow corner is .* after the swaps' $(VT_RECOVERY_TEST_DIR)/vt_recovery.log \
+	    || { echo "the Vt recovery failed for another reason"; exit 1; }; \
+	  echo "the Vt recovery failed on swaps that break setup, as it must"
+endif
+
 FINAL_DIR = $(BUILD)/final
-$(FINAL_DIR)/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/routed.tcl,CORNERS RCX_RULES FILL_CELLS TAP_CELL)
+$(FINAL_DIR)/inputs.sha: $(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/routed.tcl,CORNERS RCX_RULES FILL_CELLS TAP_CELL)
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
 	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
@@ -64,11 +92,11 @@ FINAL_RAISED_TIMING ?= yes
 FINAL_TIMING_MODES = func $(if $(filter no,$(FINAL_RAISED_TIMING)),,func_raised_cap)
 $(FINAL_REPORTS): $(FINAL_DIR)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(FLOW_SCRIPTS)/clock_reports.tcl scripts/scale_spef_cap.py
 	@mkdir -p $(FINAL_DIR)/reports
-	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_func.sdc,func,1)
-	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,constraints/vcr_shift.sdc,shift,0)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,$(SDC_FILE),func,1)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).spef,$(SHIFT_SDC_FILE),shift,0)
 ifneq ($(FINAL_RAISED_TIMING),no)
 	python3 scripts/scale_spef_cap.py $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).raised.spef --factor $(WIRE_CAP_RAISE)
-	$(call TIMING,$(FINAL_DIR)/$(DESIGN).raised.spef,constraints/vcr_func.sdc,func_raised_cap,1)
+	$(call TIMING,$(FINAL_DIR)/$(DESIGN).raised.spef,$(SDC_FILE),func_raised_cap,1)
 endif
 	cat $(FINAL_DIR)/reports/*/slack.txt > $@.new
 	for mode in $(FINAL_TIMING_MODES); do \

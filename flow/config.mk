@@ -1,5 +1,5 @@
 export DESIGN ?= vcr
-# the implementation level: vcr, or its derivative vcr_compact, whose settings follow at the end
+# the implementation level: vcr, its derivative vcr_compact or its speed grade vcr_fast, whose settings follow at the end
 export LEVEL ?= $(DESIGN)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -27,6 +27,7 @@ export VT_LIST ?= RVT LVT SLVT
 export SLOW_LIB_FILES = $(call vt_libs,$(VT_LIST),SS)
 export FAST_LIB_FILES = $(call vt_libs,$(VT_LIST),FF)
 export SDC_FILE ?= constraints/vcr_func.sdc
+export SHIFT_SDC_FILE ?= constraints/vcr_shift.sdc
 export SYNTH_PARAMETERS ?=
 export SYNTH_EFFORT ?= medium
 # flops without a scan twin of the same polarity, latches and scan flops are left out, and so are the weak
@@ -119,4 +120,7 @@ export ECO_SETUP_MARGIN ?= 0
 
 ifeq ($(LEVEL),vcr_compact)
 include flow/vcr_compact.mk
+endif
+ifeq ($(LEVEL),vcr_fast)
+include flow/vcr_fast.mk
 endif

@@ -52,6 +52,12 @@ if {$::env(LEVEL) eq "vcr_compact"} {
   set target_die_area 20000.0
   set utilization_low 62.0
   set utilization_high 76.0
+} elseif {$::env(LEVEL) eq "vcr_fast"} {
+  # the speed grade keeps the core of release 1.0, and its utilization follows from the cells at 1.0 GHz
+  set target_core_height 73.44
+  set target_die_area 24190.0
+  set utilization_low 48.0
+  set utilization_high 64.0
 } else {
   set target_utilization 52
   set utilization_low 48.0
@@ -78,7 +84,9 @@ if {$::env(ASPECT_RATIO) != $target_ratio} { fail "ASPECT_RATIO is $::env(ASPECT
 if {[info exists target_utilization] && $::env(CORE_UTILIZATION) != $target_utilization} {
   fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not the $target_utilization% start"
 }
-if {[info exists target_die_area] && (![info exists ::env(DIE_AREA_MAX)] || $::env(DIE_AREA_MAX) > $target_die_area)} {
+if {[info exists target_core_height] && (![info exists ::env(CORE_HEIGHT)] || $::env(CORE_HEIGHT) != $target_core_height)} {
+  fail "CORE_HEIGHT is [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : {unset}}], not the $target_core_height um of release 1.0"
+} elseif {![info exists target_core_height] && [info exists target_die_area] && (![info exists ::env(DIE_AREA_MAX)] || $::env(DIE_AREA_MAX) > $target_die_area)} {
   fail "DIE_AREA_MAX is [expr {[info exists ::env(DIE_AREA_MAX)] ? $::env(DIE_AREA_MAX) : {unset}}], not within $target_die_area um2"
 }
 if {$::env(MACRO_CHANNEL) < $target_channel} { fail "MACRO_CHANNEL is $::env(MACRO_CHANNEL) um, under $target_channel um" }
@@ -104,6 +112,9 @@ set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 note [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+if {[info exists target_core_height] && abs($core_height - $target_core_height) > 0.001} {
+  fail [format "core is %.3f um tall, not %.2f um" $core_height $target_core_height]
+}
 if {[info exists target_die_area] && $die_width * $die_height > $target_die_area} {
   fail [format "die is %.1f um2, over %.1f um2" [expr {$die_width * $die_height}] $target_die_area]
 }
