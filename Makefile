@@ -129,8 +129,7 @@ check-floorplan-fails: $(PLACED_DEF)
 CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
 CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails \
-  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan
-COMPACT = LEVEL=vcr_compact BUILD=build/vcr_compact
+  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; left=""; \
@@ -160,15 +159,20 @@ ci-floorplan:
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory check-floorplan-fails PNR_THREADS=$(CI_THREADS)
 
-# the derivative, through global placement, on the updated kit
-ci-compact-global:
-	$(MAKE) --no-print-directory $(COMPACT) global PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
-ci-compact-equiv:
-	$(MAKE) --no-print-directory $(COMPACT) equiv PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
-ci-compact-early:
-	signoff run signoff/vcr_compact.toml -j $(CI_THREADS) --early build/vcr_compact/place/$(DESIGN).def --out $(CI_SIGNOFF_DIR)/ci-compact-early
-ci-compact-floorplan:
-	$(MAKE) --no-print-directory $(COMPACT) check-floorplan PNR_THREADS=$(CI_THREADS)
+# the derivative and the speed grade, each through global placement on the updated kit
+define level_ci_steps
+ci-$(1)-global:
+	$$(MAKE) --no-print-directory LEVEL=$(2) BUILD=build/$(2) global PNR_THREADS=$$(CI_THREADS) SYNTH_THREADS=$$(CI_THREADS)
+ci-$(1)-equiv:
+	$$(MAKE) --no-print-directory LEVEL=$(2) BUILD=build/$(2) equiv PNR_THREADS=$$(CI_THREADS) SYNTH_THREADS=$$(CI_THREADS) \
+	  EQUIV_THREADS=$$(CI_THREADS)
+ci-$(1)-early:
+	signoff run signoff/$(2).toml -j $$(CI_THREADS) --early build/$(2)/place/$$(DESIGN).def --out $$(CI_SIGNOFF_DIR)/ci-$(1)-early
+ci-$(1)-floorplan:
+	$$(MAKE) --no-print-directory LEVEL=$(2) BUILD=build/$(2) check-floorplan PNR_THREADS=$$(CI_THREADS)
+endef
+$(eval $(call level_ci_steps,compact,vcr_compact))
+$(eval $(call level_ci_steps,fast,vcr_fast))
 
 clean:
 	rm -rf $(BUILD)
@@ -184,3 +188,4 @@ include flow/handoff.mk
 include flow/update.mk
 include scripts/paths.mk
 include scripts/picture.mk
+include scripts/clock.mk

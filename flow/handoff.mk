@@ -9,15 +9,15 @@ export MACRO_TYPICAL_LIB_FILES = $(MACRO_SLOW_LIB_FILES)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv) \
   $(foreach corner,$(HANDOFF_KIT_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
-  $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/$(DESIGN)_*.sdc))) $(HANDOFF_DIR)/timing/summary.txt
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILE) $(SHIFT_SDC_FILE))) $(HANDOFF_DIR)/timing/summary.txt
 
 # the views of one design, and of both the frozen design and the ECO, each in its own folder
 .PHONY: handoff handoff-views check-handoff pin-order check-pin-order check-pin-order-fails
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
-ifeq ($(LEVEL),vcr_compact)
+ifneq ($(filter vcr_compact vcr_fast,$(LEVEL)),)
 handoff: handoff-views
 else
-handoff: handoff-views eco-handoff compact-handoff
+handoff: handoff-views eco-handoff compact-handoff fast-handoff
 endif
 
 $(HANDOFF_DIR)/timing/summary.txt: $(FINAL_REPORTS)
@@ -82,8 +82,8 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_li
 check-handoff: $(HANDOFF_DIR)/checked
 
 # the pin table of the integration notes, from the placed design, and the order of release 1.0 held on it;
-# the derivative has a table of its own
-PIN_ORDER_SECTION = $(if $(filter vcr_compact,$(LEVEL)),--section vcr_compact)
+# the derivative and the speed grade have tables of their own
+PIN_ORDER_SECTION = $(if $(filter vcr_compact vcr_fast,$(LEVEL)),--section $(LEVEL))
 pin-order: $(PLACED_DEF) scripts/pin_order.py
 	python3 scripts/pin_order.py $< --update doc/integration.rst $(PIN_ORDER_SECTION)
 check-pin-order: $(PLACED_DEF) scripts/pin_order.py
@@ -119,13 +119,15 @@ SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-fl
 ECO_SIGNOFF_STEPS = signoff-eco-command signoff-eco-verify signoff-eco-check signoff-eco-pin-order signoff-kit-update
 COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-compact-floorplan signoff-compact-targets \
   signoff-compact-pin-order signoff-compact-cells
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS)
+FAST_SIGNOFF_STEPS = signoff-fast-command signoff-fast-verify signoff-fast-floorplan signoff-fast-targets \
+  signoff-fast-pin-order signoff-fast-cells
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD)
 	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: the build failed, nothing was judged"; exit 1; fi
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS); do \
 	  echo "signoff: $${step#signoff-}"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $${step#signoff-}"; fi; \
 	done; \
@@ -133,7 +135,7 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-build:
-	$(MAKE) --no-print-directory final reports handoff compact
+	$(MAKE) --no-print-directory final reports handoff compact fast
 
 # only SIGNOFF PASS counts, not an open verdict
 signoff_command = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(2) 2>&1; status=$$?; \
@@ -206,14 +208,44 @@ signoff-compact-targets:
 signoff-compact-pin-order:
 	$(COMPACT_MAKE) check-pin-order check-pin-order-fails
 
-# no banned cell anywhere in the derivative, and the check seen to fail on the frozen design, which has some
-COMPACT_CELL_CHECK_ARGS = --banned $(COMPACT_BUILD)/kit/banned_cells.txt --max-slvt-pct 32 \
-  --fill $(FILL_CELLS) --other $(TAP_CELL) $(MACRO_MASTER)
-signoff-compact-cells:
-	python3 scripts/check_eco.py $(COMPACT_BUILD)/final/$(DESIGN).def $(COMPACT_CELL_CHECK_ARGS)
-	@mkdir -p $(COMPACT_BUILD)/tests
-	@python3 scripts/check_eco.py $(FROZEN_FINAL)/$(DESIGN).def $(COMPACT_CELL_CHECK_ARGS) > $(COMPACT_BUILD)/tests/frozen_cells.log 2>&1; status=$$?; \
-	  grep '^FAIL' $(COMPACT_BUILD)/tests/frozen_cells.log; \
-	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: .* banned' $(COMPACT_BUILD)/tests/frozen_cells.log; then \
+# no banned cell anywhere in a level on the updated kit, and the check seen to fail on the frozen design, which has some
+level_cell_check_args = --banned $(1)/kit/banned_cells.txt --max-slvt-pct 32 --fill $(FILL_CELLS) --other $(TAP_CELL) $(MACRO_MASTER)
+define level_cell_check
+	python3 scripts/check_eco.py $(1)/final/$(DESIGN).def $(call level_cell_check_args,$(1))
+	@mkdir -p $(1)/tests
+	@python3 scripts/check_eco.py $(FROZEN_FINAL)/$(DESIGN).def $(call level_cell_check_args,$(1)) > $(1)/tests/frozen_cells.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(1)/tests/frozen_cells.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: .* banned' $(1)/tests/frozen_cells.log; then \
 	    echo "the cell check passed the frozen design"; exit 1; fi; \
 	  echo "the cell check failed on the frozen design, as it must"
+endef
+signoff-compact-cells:
+	$(call level_cell_check,$(COMPACT_BUILD))
+
+# the speed grade in its own folder, by the same rules and scripts with its own settings
+FAST_BUILD = build/vcr_fast
+FAST_MAKE = $(MAKE) --no-print-directory LEVEL=vcr_fast BUILD=$(FAST_BUILD)
+.PHONY: fast fast-handoff
+fast:
+	$(FAST_MAKE) final reports
+fast-handoff:
+	$(FAST_MAKE) handoff-views
+
+signoff-fast-command:
+	$(call signoff_command,signoff/vcr_fast.toml,$(FAST_BUILD)/signoff.log)
+
+# the hand-off netlist through every chain and the four-state run
+signoff-fast-verify:
+	$(FAST_MAKE) scan-shift four-state-netlist SCAN_NETLIST=$(FAST_BUILD)/handoff/$(DESIGN).v \
+	  FOUR_STATE_NETLIST=$(FAST_BUILD)/handoff/$(DESIGN).v
+signoff-fast-floorplan:
+	$(FAST_MAKE) check-floorplan check-floorplan-fails
+signoff-fast-targets:
+	$(FAST_MAKE) check-targets check-targets-fails
+
+# the release 1.0 order on the speed grade's pins, and its own positions in the integration notes
+signoff-fast-pin-order:
+	$(FAST_MAKE) check-pin-order check-pin-order-fails
+
+signoff-fast-cells:
+	$(call level_cell_check,$(FAST_BUILD))
