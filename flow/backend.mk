@@ -61,7 +61,7 @@ vt-recovery-fails: $(BUILD)/eco/$(DESIGN).odb
 	  > $(VT_RECOVERY_TEST_DIR)/vt_recovery.log 2>&1; status=$$?; \
 	  grep '^ERROR' $(VT_RECOVERY_TEST_DIR)/vt_recovery.log; \
 	  if [ $$status -eq 0 ]; then echo "the Vt recovery passed swaps that break setup"; exit 1; fi; \
-	  grep -q '^ERROR: setup at the slow corner is .* after the swaps' $(VT_RECOVERY_TEST_DIR)/vt_recovery.log \
+	  grep -q '^ERROR: worst setup_slow slack is .* after the swaps' $(VT_RECOVERY_TEST_DIR)/vt_recovery.log \
 	    || { echo "the Vt recovery failed for another reason"; exit 1; }; \
 	  echo "the Vt recovery failed on swaps that break setup, as it must"
 endif
@@ -70,7 +70,7 @@ FINAL_DIR = $(BUILD)/final
 $(FINAL_DIR)/inputs.sha: $(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/routed.tcl,CORNERS RCX_RULES FILL_CELLS TAP_CELL)
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
-	$(BACKEND_ENV) $(PNR) $(FLOW_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+	$(BACKEND_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(PNR) $(FLOW_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
 # the macro has no layout of its own, so its cell stays empty in the GDS
 GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -17,3 +17,6 @@ $(PIN_ORDER_FILE): doc/integration.rst scripts/pin_order.py
 # each macro clock gate is sized for the slew at its macro pin as well as its lead, 5 ps inside the 60 ps allowed
 export CTS_MACRO_SLEW_MAX = 55
 LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
+
+# SLVT cells go back to RVT or LVT after closure wherever their paths keep the margins
+VT_RECOVERY = yes

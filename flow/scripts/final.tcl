@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/routed.tcl
-load_clocked_design eco
+load_clocked_design $::env(FINAL_SOURCE)
 hold_scan_enable
 set out $::env(BUILD)/final
 file mkdir $out
