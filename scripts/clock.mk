@@ -1,0 +1,38 @@
+# spread of the sinks of each clock leaf, from a routed or clock tree DEF
+CLOCK_LEAVES_DEF ?= $(BUILD)/final/$(DESIGN).def
+CLOCK_LEAVES_REPORT = $(BUILD)/reports/clock_leaves.txt
+CLOCK_LEAVES_THREADS ?= 4
+export CLOCK_LEAVES_GAP ?= 20
+export CLOCK_LEAVES_ROWS ?= 20
+export CLOCK_LEAVES_DRIVERS ?= BUF* INV* ICG*
+export CLOCK_LEAVES_GATES ?= ICG*
+export CLOCK_LEAVES_SINKS ?=
+CLOCK_LEAVES = openroad -no_init -exit -threads $(CLOCK_LEAVES_THREADS) scripts/clock_leaves.tcl
+.PHONY: clock-leaves clock-leaves-fails
+
+clock-leaves:
+	@test -f $(CLOCK_LEAVES_DEF) || { echo "clock leaves: FAIL no design $(CLOCK_LEAVES_DEF)"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_LEAVES_REPORT))
+	@rm -f $(CLOCK_LEAVES_REPORT)
+	@CLOCK_LEAVES_DEF=$(CLOCK_LEAVES_DEF) CLOCK_LEAVES_REPORT=$(CLOCK_LEAVES_REPORT) $(CLOCK_LEAVES) \
+	  > $(CLOCK_LEAVES_REPORT:.txt=.log) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error|clock leaves)' $(CLOCK_LEAVES_REPORT:.txt=.log); \
+	  if [ $$status -eq 0 ]; then echo "clock leaves: $(CLOCK_LEAVES_REPORT)"; fi; exit $$status
+
+# the report must fail on a clock that reaches no register and on a driver pattern that names no cell
+CLOCK_LEAVES_FAILS_DIR = $(BUILD)/tests/clock_leaves
+clock-leaves-fails:
+	@mkdir -p $(CLOCK_LEAVES_FAILS_DIR)
+	@failed=0; \
+	for case in "tests/cases/clock_without_registers.def|BUF* INV* ICG*|no clock leaf" \
+	  "tests/cases/clock_without_registers.def|BUF* CLKBUF*|pattern CLKBUF* matches no cell"; do \
+	  def=$${case%%|*}; rest=$${case#*|}; drivers=$${rest%%|*}; expected=$${rest#*|}; \
+	  CLOCK_LEAVES_DEF=$$def CLOCK_LEAVES_DRIVERS="$$drivers" CLOCK_LEAVES_REPORT=$(CLOCK_LEAVES_FAILS_DIR)/clock_leaves.txt \
+	    $(CLOCK_LEAVES) > $(CLOCK_LEAVES_FAILS_DIR)/case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expected" $(CLOCK_LEAVES_FAILS_DIR)/case.log; then \
+	    echo "clock leaves on $$def with drivers $$drivers: fails as it must (exit $$status, $$expected)"; \
+	  else \
+	    echo "clock leaves on $$def with drivers $$drivers: exit $$status without '$$expected'"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
