@@ -1070,6 +1070,302 @@ of the 48 lie outside the 20 to 30 ps band (2 in release 1.0). A lead over
 several hundred ps of setup, so the band is left as the aim. Port registers
 stay within 20 ps of the mean arrival (12.2 ps in r11).
 
+Speed grade vcr_fast
+--------------------
+
+``vcr_fast`` is the RTL of release 1.0 (``POOL`` = 96) with ``clk`` at 1000
+ps at SS. Like the derivative, it is synthesized and laid out on the updated
+kit, so the banned cells are never used and M1 to M7 capacitance is 12%
+higher in the RC of synthesis, placement and repair and in the extraction of
+every corner. Its outline is that of release 1.0, a die of 311.04 um by 77.76
+um around a core of 306.72 um by 73.44 um, with the same pins on the same
+edges in the same order. The RTL is not changed, because the released
+designs must rebuild as they are, and every script is that of ``vcr``. The
+level's settings are the make include ``flow/vcr_fast.mk``, which
+``LEVEL=vcr_fast`` selects, and ``make fast`` builds it to GDS in
+``build/vcr_fast``. The floorplan is sized by ``CORE_HEIGHT`` (34 steps of
+eight rows), and the floorplan check holds the level to that height, to a
+die of at most 24,190 um2 and to a utilization of 48 to 64%.
+
+========================  ================================  ====================================================
+Figure                    ``vcr``                           ``vcr_fast``
+========================  ================================  ====================================================
+``clk`` in ``func``       1111.1 ps at SS                   1000 ps at SS
+``aclk`` in ``func``      2222.2 ps                         2000 ps, still divided by two and synchronous
+Uncertainty, derate       33 ps setup, 8 ps hold at FF, 5%  the same, and scan shift still at 100 MHz
+SRAM for the static drop  2.5 mW                            2.5 mW x 1000 / 900 = 2.78 mW
+Constraints               ``vcr_func.sdc``                  ``vcr_fast_func.sdc``, with ``vcr_shift.sdc``
+Sign-off                  ``signoff/vcr.toml``              ``signoff/vcr_fast.toml``, clock slew bar 55 ps
+Outline goals             die area                          die area, width 311.0 to 311.1 um, height 77.7 to 77.8 um
+========================  ================================  ====================================================
+
+Synthesis at 1000 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The synthesis at 1000 ps gives 56,069 cells, 13,629 of them registers, and
+8,471.0 um2 of cells with the flops counted as scan flops, which with the
+macros start at 52.6% of the core (52.4% in release 1.0). It takes 1,332
+more SLVT and 1,358 more LVT cells than the derivative's.
+
+=====================================  ==============  ===============  =============
+Synthesis                              ``vcr``         ``vcr_compact``  ``vcr_fast``
+=====================================  ==============  ===============  =============
+Kit and period                         original, 1111  updated, 1111    updated, 1000
+Cell area, flops as scan flops (um2)   8,421.6         8,445.9          8,471.0
+SLVT and LVT share of standard cells   8.1%, 11.3%     7.4%, 10.6%      9.7%, 13.0%
+Estimate, register to register (ps)    -17.2           -6.7             -31.1
+Estimate, ROB releases into free list  -4.8            -6.7             -29.1
+Estimate, reset term to ``s_axi_``     -57.1           -59.9            -84.0
+=====================================  ==============  ===============  =============
+
+The layout estimate of synthesis lists the four latest paths of each kind
+(from a register or port to a register or port), so most groups have no
+figure in it, and it is not sign-off. On the derivative it lay
+83 ps below sign-off on the ROB releases into the free list and 124 ps below
+it on the reset term to the AXI ready outputs (r11: +76.6 and +63.8 ps). It
+times a port from the clock at the port, 271 ps ahead of the registers' edge
+(``rn_vec_valid[4]`` starts at 401 - 271 = 130 ps), where sign-off takes the
+mean register arrival, and its port paths are not compared. At 1000 ps it
+loses 22 ps and 24 ps on those two paths against the derivative's estimate,
+where a layout carried to the shorter cycle loses 111 ps and 23 ps. With the
+derivative's offsets they would keep about +54 ps and +40 ps. Its worst
+register path is a bank free count (predicate bank 2).
+
+Budgets
+~~~~~~~
+
+Each functional port budget is a share of its clock's period, release 1.0's
+budget over its exact period (1/0.9 ns for ``clk``, 2/0.9 ns for ``aclk``)
+rounded up to 0.1%. Inside the block a budget is the period less the outside
+delay and the 33 ps uncertainty, less also the 50 ps setup and 30 ps clock
+lead at a macro input, and the derated figure divides it by 1.05. In the
+table 1111 stands for 1111.1 ps, and the loss is the difference of the two
+budgets. A register-to-register path loses the whole 111 ps and a port path
+its share, and the feedthrough from ``rn_`` to ``rn_ready`` only 23 ps,
+since both its budgets shrink.
+
+==================================  ========================  ======================  =======  ====
+Path                                At 1111 ps                At 1000 ps              Derated  Loss
+==================================  ========================  ======================  =======  ====
+Register to register                1111 - 33 = 1078          1000 - 33 = 967         921      111
+Macro read to register (estimate)   1078 - 218 x 1.1 = 838    967 - 240 = 727         692      111
+Register to macro input (estimate)  1078 - 50 - 30 = 998      967 - 80 = 887          845      111
+``rn_`` in or out, 40.1%            1111 - 445 - 33 = 633     1000 - 401 - 33 = 566   539      67
+``rs_`` and other ports, 50.0%      1111 - 555 - 33 = 523     1000 - 500 - 33 = 467   445      56
+``br_`` in, 54.9%                   1111 - 610 - 33 = 468     1000 - 549 - 33 = 418   398      50
+``rob_`` in or out, 45.0%           1111 - 500 - 33 = 578     1000 - 450 - 33 = 517   492      61
+``rn_`` to ``rn_ready``             1111 - 890 - 33 = 188     1000 - 802 - 33 = 165   157      23
+``clk`` register to ``s_axi_``      1111 - 890 - 33 = 188     1000 - 802 - 33 = 165   157      23
+``s_axi_`` on ``aclk``, 40.1%       2222 - 890 - 33 = 1299    2000 - 802 - 33 = 1165  1110     134
+``scan_`` in ``shift``, 4 ns        10000 - 4000 - 33 = 5967  the same                5683     0
+==================================  ========================  ======================  =======  ====
+
+Crossings between clk and aclk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``aclk`` rises with every other ``clk`` edge (0, 2000, 4000 ps), and the
+two are timed as one family with no exception (sections Clocks, resets and
+modes and Timing budget). A ``clk`` register captured on ``aclk`` is timed
+from the ``clk`` edge between two ``aclk`` edges, and an ``aclk`` launch is
+captured by the next ``clk`` edge, so both have one core period, although
+the RTL holds a ``clk`` signal for two core cycles before ``aclk`` samples
+it. That leaves 967 ps between registers either way and 165 ps from a
+``clk`` register to an ``s_axi_`` output. Hold is checked at the common
+edge, where the ``aclk`` tree, matched to ``clk`` within 8 ps (7.9 ps at SS
+and 6.0 ps at FF in r06), gives the margin. The worst path of r11's ``aclk``
+to ``clk`` group (+171.9 ps) ends at ``scan_out[17]``, whose budget is half
+the core period, and loses 56 ps, not 111 ps.
+
+Slack carried to 1000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst path of each group of r06's record and of four
+families that those groups leave out, at SS in ``func``, in ps. The r06 column
+is release 1.0 at the kit's capacitance, the +12% column the same parasitics
+raised 12% as in its record, and the r11 column the derivative, laid out and
+extracted on the updated kit. The rows outside r06's groups were timed the
+same way on the sign-off parasitics of both runs, and rows through a macro
+are estimates. A carried figure is the slack less the row's loss, as if the
+same layout ran at 1000 ps.
+
+===================================  =========  ====  =====  =====  =====  =========  ========
+Path                                 Budget     Loss  r06    +12%   r11    From +12%  From r11
+===================================  =========  ====  =====  =====  =====  =========  ========
+Map read to restore registers        1078, 967  111   713.6  696.1  601.5  585.1      490.5
+Restore registers to ``rs_map``      523, 467   56    205.9  189.3  170.1  133.3      114.1
+ROB releases into the free vector    1078, 967  111   97.9   72.5   76.6   -38.5      -34.4
+Free vector to free vector           1078, 967  111   144.9  128.0  120.6  17.0       9.6
+Free vector to bank free counts      1078, 967  111   66.3   56.0   57.9   -55.0      -53.1
+Macro outputs into flops             838, 727   111   530.7  512.5  443.2  401.5      332.2
+Flops into macro inputs              998, 887   111   399.9  380.8  434.2  269.8      323.2
+``rn_`` inputs to ``rn_ready``       188, 165   23    64.4   63.3   60.4   40.3       37.4
+``rn_`` inputs into the free vector  633, 566   67    107.4  96.9   22.9   29.9       -44.1
+``br_`` inputs                       468, 418   50    236.9  226.2  234.8  176.2      184.8
+``rob_`` inputs                      578, 517   61    281.3  261.5  328.9  200.5      267.9
+Branch registers to CSR error flags  1078, 967  111   152.1  133.2  70.0   22.2       -41.0
+Reset to ``s_axi_`` ready outputs    188, 165   23    73.4   71.9   63.8   48.9       40.8
+``aclk`` to ``clk`` registers        1078, 967  111   223.6  177.8  253.1  66.8       142.1
+Reset to ``rs_valid``                523, 467   56    215.3  203.9  146.2  147.9      90.2
+Reset to the ``rn_`` outputs         633, 566   67    192.1  176.7  160.9  109.7      93.9
+===================================  =========  ====  =====  =====  =====  =========  ========
+
+Four families miss when carried. The bank free counts, a ripple of full
+adders behind the free vector, miss by 53 to 55 ps, and this path is the
++56.0 ps worst setup of release 1.0 at +12% capacitance. The ``rn_`` inputs
+into the vector free vector miss by 44 ps from r11 but keep +29.9 ps from
+release 1.0, whose vector banks lay about 50 um west of ``rn_vec_valid``
+and not at the west end. The CSR error flags miss by 41 ps from r11 and keep
++22.2 ps from release 1.0, where they lay beside the branch registers and
+not 140 um west of them. The ROB releases into the free vector miss by 34 to
+39 ps, while the recurrence itself keeps +9.6 to +17.0 ps. Carried over
+every endpoint of r11 with its worst path, at least 232 endpoints miss (-3.7
+ns in all), 221 of them in the vector free list and the rest in CSR, pointer
+table and pool registers, and 155 more keep under 20 ps.
+
+The first layout is therefore expected to miss by about 55 ps at the bank
+counts, 45 ps in the ``rn_`` cone and at the CSR error flags, and 40 ps on
+the ROB releases unless the faster netlist keeps what its estimate gives it.
+
+Levers
+~~~~~~
+
+The levers below are in the order in which their cost rises. At SS an SLVT
+cell has 0.62 to 0.69 of the delay of its RVT twin and 0.81 to 0.85 of its
+LVT twin (``NAND2xp5``, ``AOI22xp5`` and ``FAx1`` in the kit's Liberty). At
+TT it leaks about ten times as much as the LVT twin and a hundred times as
+much as the RVT twin (``NAND2xp5``: 6.75, 0.65 and 0.066 nW).
+
+=============  =======================================================  ========================================
+Lever          Worth on the failing paths of r11                        Cost and bound
+=============  =======================================================  ========================================
+SLVT           Bank counts about 230 ps (658 ps in RVT cells), CSR      Leakage and hold, at most 32% of cells
+               error flags about 100 ps, ROB releases about 80 ps,      (release 1.0 5.91%, derivative 9.01%)
+               ``rn_`` cone about 25 ps (15 of its 17 cells SLVT)
+Sizing         Much of the bank counts' 53 ps (245 ps in a flop into    Area, in a core that starts at 52.6%
+               9 loads and an ``INVxp33`` into 5)
+Placement      Most of the ``rn_`` cone's 32.4 ps of wire and its       Room taken from the pool and the
+               61.0 ps RVT ``BUFx2`` into 11.7 fF                       pointer table
+Clock arrival  Up to 40 ps on the ROB releases and 20 ps on the         Port-skew limit, the paths that the free
+               ``rn_`` cone                                             vector launches, and hold into it
+=============  =======================================================  ========================================
+
+SLVT is spent on the failing cones only, the bank counts and the CSR error
+flags first, and the whole free list, 9,500 cells in section Sizes, would be
+about 14 points of the routed count. The ``rn_`` cone, already SLVT, is
+closed by placement. Its worst path in r11 runs about 190 um to vector
+bank 5 at the west end. In the release 1.0 outline the column between map
+pair V2, V3 and epoch pair 2, 3 (x 138 to 173 um) is free of macros from
+edge to edge, over the ROB pins (156 to 171 um) and beside ``rn_vec_valid``
+(176 to 179 um), and a placement region there for the vector free list and
+its counts brings both pin groups within about 40 um. The clock figures take
+the ROB release registers 20 ps early and the free vector with its counts 20
+ps late. The recurrence gains nothing, since its launch and capture move
+together, and the clock arrival comes last, because it moves time between
+paths that are both short of it.
+
+Hold at FF
+~~~~~~~~~~
+
+At FF an SLVT cell has 0.67 to 0.72 of the delay of its RVT twin, so SLVT in
+the loops shortens their min paths too. In r06 the worst hold path of the
+free list, inside predicate bank 0, has 35.8 ps of cells and +20.1 ps, and
+in SLVT it would keep about +10 ps. Release 1.0 needed 1,575 hold buffers
+once its chains were stitched by clock leaf (3,339 before), 222 of them at
+scan inputs and 11 at macro inputs, and the derivative 1,635, 24 of them at
+macro inputs. Hold is repaired at its cause before any buffer is added,
+first at the clock arrival (``aclk`` matched to ``clk``, macro clock leads
+of 20 to 30 ps, a late free-list clock checked against the paths into it)
+and then at the scan order, with the chains stitched from whole clock leaves
+so that a shift hop inside a leaf needs no buffer. Buffers take the rest
+with the flow's 5 ps margin, and the record counts them by what they drive.
+
+SLVT share and Vt recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share in every table is the number of SLVT standard-cell instances
+of the routed final database over all its standard-cell instances, with
+fill, tap cells and macros left out and tie cells counted as logic. The cell
+check of the routed DEF (``scripts/check_eco.py``) and the Vt recovery stage
+count it that way. The flow's cell report (``scripts/cell_report.py``)
+counts the cells of class CORE after detail placement, before the clock
+tree, the hold repair and the routed repair. The README's 5.91% for release
+1.0 is the routed count of the cell check (r07, as for its ECO), and its
+6.5% for the derivative is the placed count of the cell report.
+
+=================  ===========================  ===========================
+Design             Placed, cell report          Routed, cell check
+=================  ===========================  ===========================
+Release 1.0 (r08)  5.1% of 62,083 cells         5.91% of 65,735 cells
+Derivative (r11)   6.5% of 63,127 cells         9.01% of 67,616 cells
+=================  ===========================  ===========================
+
+Only this level runs the Vt recovery stage, after the routed repair. It
+tries each SLVT cell at RVT and then at LVT, those with the most setup slack
+first. A cell keeps the slower twin only where every path through it keeps
+10 ps of setup at SS and 5 ps of hold at FF, and no worst slack of the
+design ends below the smaller of its margin and its value before the stage.
+Clock tree cells keep their threshold, since the tree and the macro clock
+gates were balanced with them. The final database is the recovered one, and
+the record gives its routed SLVT share and the leakage at SS, of all cells
+and of the standard cells, before and after the stage.
+
+Port skew
+~~~~~~~~~
+
+Every skew figure names its measure. The flow's own report gives the
+largest offset of a port register's clock arrival from the mean arrival of
+its clock at SS and FF, held to 20 ps by the target check, and sign-off
+gives ``port_skew_ns`` against its 30 ps limit. Both bound the loop's clock
+arrival under Levers.
+
+============================================  ===========  =========  ==========
+Port register skew (ps)                       Release 1.0  ECO        Derivative
+============================================  ===========  =========  ==========
+From the mean arrival, the flow's own report  15.3         17.5       12.2
+Sign-off's ``port_skew_ns``                   17.7         20.5       15.0
+============================================  ===========  =========  ==========
+
+Static drop
+~~~~~~~~~~~
+
+Dynamic power follows the clock, and the SRAM allowance rises with it to
+2.78 mW. Release 1.0 took 80.7 mW in r08, of which 49.1 mW internal and
+switching power, 1.6 mW leakage and 30.0 mW the allowance of 12 x 2.5 mW,
+with 60.4 mW of the whole in the macros. The grid is that of release 1.0,
+so the drop is scaled with the power.
+
+======================  ==================  ====================================
+Figure                  Release 1.0 (r08)   ``vcr_fast`` at 1.0 GHz (estimate)
+======================  ==================  ====================================
+Internal and switching  49.1 mW             49.1 x 1000 / 900 = 54.5 mW
+Leakage                 1.6 mW              1.6 mW
+SRAM allowance          12 x 2.5 = 30.0 mW  12 x 2.78 = 33.4 mW
+Total, of it macros     80.7 mW, 60.4 mW    89.5 mW, 67.2 mW
+``VDD`` drop            2.12% (14.9 mV)     2.12 x 89.5 / 80.7 = 2.35% (16.5 mV)
+``VSS`` drop            1.50% (10.5 mV)     1.50 x 89.5 / 80.7 = 1.66% (11.6 mV)
+======================  ==================  ====================================
+
+Both rails stay within the 3% limit (21 mV), ``VDD`` by 4.5 mV. A macro then
+takes about 5.6 mW, above the 5 mW that the grid beside the long edges was
+sized for, which the scaled drop already includes. The ECO's 81.1 mW at the
+raised capacitance scales to the same drop. SLVT leakage does not move it,
+since 20 more points, about 13,600 cells at some 7 nW each at TT, add about
+0.1 mW. The sign-off run decides.
+
+If 1.0 GHz does not close
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss at 1000 ps is met by three different attempts, each a run with its
+record. The first spends SLVT and sizing on the failing cones up to the
+limit. The second adds the placement region for the vector free list and
+its counts, and places the CSR error flags beside the branch registers. The
+third clocks the free list, its counts and the ROB release registers apart
+within the port-skew limit. If all three miss, the miss stays listed in
+``signoff/pending`` with its best slack and cause, and the result is the
+fastest clock that then passes sign-off, found in steps of 10 ps from 1000
+ps with every port budget at its share of that period. The README then says
+that the level is not signed off at 1.0 GHz.
+
 Verification
 ------------
 
