@@ -16,7 +16,10 @@ $(PIN_ORDER_FILE): doc/integration.rst scripts/pin_order.py
 # clock tree
 # each macro clock gate is sized for the slew at its macro pin as well as its lead, 5 ps inside the 60 ps allowed
 export CTS_MACRO_SLEW_MAX = 55
-LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
+# a leaf takes no sinks more than 40 um apart, so that a gate whose flops lie in a long line gets no leaf that
+# bridges the gaps, which took skew and hold buffers
+export CTS_CLUSTER_DIAMETER = 40
+LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX CTS_CLUSTER_DIAMETER
 
 # SLVT cells go back to RVT or LVT after closure wherever their paths keep the margins
 VT_RECOVERY = yes
