@@ -139,3 +139,23 @@ without the macros.
      - 0 beyond the stock markers
      - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative)
      - ``r12-release.rst``
+   * - r13
+     - a0b480e
+     - ``vcr_fast`` to GDS at 1000 ps, sign-off timing, and a whole sign-off run failing only ``record``
+     - +12.2 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +7.3 (sign-off, func FF)
+     - 3 edges over the adjusted capacity, all with free tracks
+     - 0 beyond the stock markers
+     - 9,446
+     - ``r13-fast-first-layout.rst``
+   * - r14
+     - d86dd46
+     - ``vcr_fast``, whole sign-off, SIGNOFF PASS at 1000 ps
+     - +13.7 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +7.6 (sign-off, func FF)
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0 beyond the stock markers
+     - 9,437
+     - ``r14-fast-signoff.rst``

@@ -44,3 +44,18 @@ vcr_eco,setup_slack_ns,0.055933
 vcr_eco,synth_cells,55704
 vcr_eco,timed_endpoints,57766
 vcr_eco,wire_length_um,574176
+vcr_fast,bench_rename_groups_per_cycle,0.9925
+vcr_fast,bench_restore_cycles,6
+vcr_fast,bench_single_thread_groups_per_cycle,0.997
+vcr_fast,cell_area_um2,9437.15
+vcr_fast,core_area_um2,22525.5
+vcr_fast,die_area_um2,24186.5
+vcr_fast,excepted_endpoints,0
+vcr_fast,exceptions,2
+vcr_fast,hold_slack_ns,0.007625
+vcr_fast,period_ns,1
+vcr_fast,power_mw,90.0745
+vcr_fast,setup_slack_ns,0.01368
+vcr_fast,synth_cells,56057
+vcr_fast,timed_endpoints,57766
+vcr_fast,wire_length_um,551312
