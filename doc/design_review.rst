@@ -11,7 +11,10 @@ named here is listed in the verification plan of the *Jawor-VCR
 specification*. Rows R1 to R10 and m1 to m15 come from the first review of
 the plan, rows S1 to S4 from a second review of the fixed plan, and rows D1
 to D6 from the review of the section Derivative vcr_compact, read with the
-plan of release 1.0.
+plan of release 1.0. Rows F1 to F5 were found in the speed grade's part of
+the plan and its limits before the limits were locked, and rows V1 to V5
+come from the review of the section Speed grade vcr_fast, read with the
+requirements and the worst paths of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +337,98 @@ plan of release 1.0.
        length argument.
      - ``make worst-paths`` on the derivative
      - reported (r11)
+   * - F1
+     - The outline of the speed grade was bound by its area alone. A square
+       die of 155.5 um by 155.5 um meets 24,180 to 24,190 um2 and shortens
+       the long-axis wires that limit the speed.
+     - minor
+     - Goals on the die's width (311.0 to 311.1 um) and height (77.7 to
+       77.8 um) as well, and the floorplan check holds the core height of
+       release 1.0.
+     - Sign-off goals of ``vcr_fast``, the floorplan check
+     - passed (r14)
+   * - F2
+     - The shortfall at 1 GHz was taken from the free-list loop alone. A
+       port path loses 67 ps of the 111, so the derivative's worst path,
+       ``rn_vec_valid[4]`` into the free vector at +22.9 ps, misses by
+       about 45 ps, more than the loop.
+     - minor
+     - The section gives the loss of each port cone, and the first timing
+       at 1000 ps is read over every endpoint.
+     - Sign-off setup at SS of the first layout, worst paths by group
+     - passed, +12.2 ps at ``rn_vec_valid[4]`` into vector bank 4 (r13)
+   * - F3
+     - The AXI crossings were said to keep over 100 ps. At 1 GHz the
+       ``clk`` to ``aclk`` paths to the ``s_axi_`` ready outputs keep about
+       +40 to +50 ps, and the ``aclk`` to ``clk`` paths are the group that
+       the capacitance rise costs most.
+     - minor
+     - The section says so and gives both crossings one core period.
+     - Worst paths of both crossing groups in each record
+     - passed, +50.7 ps to ``s_axi_wready`` (r13)
+   * - F4
+     - Port budgets given in ns would be kind at a fallback period. At
+       1.04 ns, 401 ps is 38.5% of the cycle, and the port cones gain 16
+       to 32 ps that they should not.
+     - minor
+     - Every functional budget is a share of its clock's period in the
+       limits, and the constraints derive each delay from the period.
+     - Sign-off ``sdc`` check of every ``vcr_fast`` run
+     - passed (r13, r14)
+   * - F5
+     - Two rounding rules. Scaling by 1000/1111.1 and rounding up gives 550,
+       451 and 802 ps for ``br_``, ``rob_`` and ``s_axi_``, scaling by 0.9
+       gives 549, 450 and 801.
+     - minor
+     - Each share is release 1.0's budget over its exact period, rounded up
+       to 0.1%: 40.1, 50.0, 54.9, 45.0 and 40.1% of ``aclk``.
+     - Sign-off ``sdc`` check of every ``vcr_fast`` run
+     - passed (r13, r14)
+   * - V1
+     - The fallback rule searched for the fastest clock in steps of 10 ps
+       and signed that clock off, which needs the locked period and port
+       budgets changed, and left ``aclk`` undefined.
+     - serious
+     - The limits and constraints stay at 1000 ps. After three misses the
+       miss stays listed, hand-off goes on from the best database at 1000
+       ps, and the fastest clock it meets is reported as a figure.
+     - Sign-off of ``vcr_fast`` at 1000 ps
+     - not needed, 1000 ps passed (r14)
+   * - V2
+     - The register budgets left out the capture flop's setup. The worst
+       free-list path of release 1.0, 931.6 ps of cells and wire, looks 34
+       ps inside 967 ps, but with 34.8 ps of setup and its skew it misses by
+       13.1 ps at 1000 ps.
+     - minor
+     - The budget section says that every row ending at a flop also loses
+       its setup, about 35 ps, and its skew from the layout.
+     - Sign-off setup at SS
+     - passed, +12.2 ps before and +9.9 ps after Vt recovery on the first
+       tree (r13)
+   * - V3
+     - A flop of 35 ps clock-to-output with the 5% early derate and a 20 ps
+       macro clock lead gives 53.3 ps against the 58 ps of macro hold and
+       uncertainty.
+     - minor
+     - The timing budget says so, hold repair buffers those macro inputs,
+       and the records count the buffers.
+     - Sign-off hold at FF, hold buffers that drive a macro input
+     - passed, +7.6 ps hold, 22 buffers at macro inputs (r14)
+   * - V4
+     - The plan left the offer refill outside the free-list loop. A bank
+       restages only when the refill took its candidate, so a free vector
+       clocked 20 ps late loses 20 ps on the leg into the offer registers,
+       which the port-skew limit keeps at the mean.
+     - minor
+     - The loop is defined as free vector, candidates and offer registers,
+       and the clock lever is confined to moving the ROB release registers
+       early.
+     - Sign-off setup at SS, worst paths by group
+     - not used, closed without the lever (r14)
+   * - V5
+     - Two power figures were rounded wrongly: 49.1 x 1000 / 900 is 54.6
+       mW, and the macros take 67.1 mW.
+     - minor
+     - Corrected. The total of 89.5 mW and the drops stand.
+     - Sign-off ``power`` and ``ir`` checks
+     - passed (r14)

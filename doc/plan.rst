@@ -369,9 +369,10 @@ Loop Winding, section 3.2), so the loop, including the per-bank pick and the
 clearing of the staged registers, must fit in one cycle. A register between
 the pick and the update would either let a bank stage the same register
 twice or halve the grant rate. The loop is therefore kept within one cycle
-and placed compactly in the centre. The offer refill and the free counts lie
-outside the loop, and the counts are pipelined, which is why they may lag by
-up to three cycles.
+and placed compactly in the centre. A bank restages, and clears a free bit,
+only when the refill took its candidate, so the loop holds the free vector,
+the candidates and the offer registers. The free counts lie outside it and
+are pipelined, which is why they may lag by up to three cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -500,8 +501,10 @@ typical-only view with the 10% derate and are estimates.
 The macro asks 50 ps of hold at every corner, and the hold uncertainty adds
 8 ps. A flop beside the macro gives about 35 to 45 ps of clock-to-output at
 FF, and the macro clock arrives 20 to 30 ps early at both SS and FF (see
-Clock tree), which together cover the 58 ps. The free-list recurrence and the offer refill are
-the critical loops.
+Clock tree). At the low end, 0.95 x 35 + 20 = 53.3 ps falls short of the 58
+ps, so hold repair buffers the macro inputs that the lead leaves short, and
+the records count those buffers. The free-list recurrence and the offer
+refill are the critical loops.
 
 A ``clk`` register that drives an ``s_axi_`` output, such as the reset term
 that holds the AXI ready outputs low, can launch on the ``clk`` edge between
@@ -1138,7 +1141,9 @@ Each functional port budget is a share of its clock's period, release 1.0's
 budget over its exact period (1/0.9 ns for ``clk``, 2/0.9 ns for ``aclk``)
 rounded up to 0.1%. Inside the block a budget is the period less the outside
 delay and the 33 ps uncertainty, less also the 50 ps setup and 30 ps clock
-lead at a macro input, and the derated figure divides it by 1.05. In the
+lead at a macro input, and the derated figure divides it by 1.05. A row
+that ends at a flop also loses the flop's setup, about 35 ps for ``SDFHx1``
+at SS, and its clock skew, which only the layout gives. In the
 table 1111 stands for 1111.1 ps, and the loss is the difference of the two
 budgets. A register-to-register path loses the whole 111 ps and a port path
 its share, and the feedthrough from ``rn_`` to ``rn_ready`` only 23 ps,
@@ -1259,9 +1264,12 @@ edge to edge, over the ROB pins (156 to 171 um) and beside ``rn_vec_valid``
 (176 to 179 um), and a placement region there for the vector free list and
 its counts brings both pin groups within about 40 um. The clock figures take
 the ROB release registers 20 ps early and the free vector with its counts 20
-ps late. The recurrence gains nothing, since its launch and capture move
-together, and the clock arrival comes last, because it moves time between
-paths that are both short of it.
+ps late. The offer registers belong to the loop but drive the ``rn_`` offer
+outputs, so the port-skew limit keeps them near the mean, and a late free
+vector takes its lateness from the leg through a candidate and the refill
+into an offer register. The clock lever is therefore confined to moving the
+ROB release registers early, and it comes last, because it moves time
+between paths that are both short of it.
 
 Hold at FF
 ~~~~~~~~~~
@@ -1337,10 +1345,10 @@ so the drop is scaled with the power.
 ======================  ==================  ====================================
 Figure                  Release 1.0 (r08)   ``vcr_fast`` at 1.0 GHz (estimate)
 ======================  ==================  ====================================
-Internal and switching  49.1 mW             49.1 x 1000 / 900 = 54.5 mW
+Internal and switching  49.1 mW             49.1 x 1000 / 900 = 54.6 mW
 Leakage                 1.6 mW              1.6 mW
 SRAM allowance          12 x 2.5 = 30.0 mW  12 x 2.78 = 33.4 mW
-Total, of it macros     80.7 mW, 60.4 mW    89.5 mW, 67.2 mW
+Total, of it macros     80.7 mW, 60.4 mW    89.5 mW, 67.1 mW
 ``VDD`` drop            2.12% (14.9 mV)     2.12 x 89.5 / 80.7 = 2.35% (16.5 mV)
 ``VSS`` drop            1.50% (10.5 mV)     1.50 x 89.5 / 80.7 = 1.66% (11.6 mV)
 ======================  ==================  ====================================
@@ -1361,10 +1369,12 @@ limit. The second adds the placement region for the vector free list and
 its counts, and places the CSR error flags beside the branch registers. The
 third clocks the free list, its counts and the ROB release registers apart
 within the port-skew limit. If all three miss, the miss stays listed in
-``signoff/pending`` with its best slack and cause, and the result is the
-fastest clock that then passes sign-off, found in steps of 10 ps from 1000
-ps with every port budget at its share of that period. The README then says
-that the level is not signed off at 1.0 GHz.
+``signoff/pending`` with its best slack and cause, and the limits and the
+constraints stay at 1000 ps, since no target is relaxed. Hand-off goes on
+from the best routed database at 1000 ps, and the fastest clock that it
+meets with every other target is reported as a figure of that database,
+with the port budgets taken at their shares of that period. The README then
+says that the level is not signed off at 1.0 GHz.
 
 Verification
 ------------
