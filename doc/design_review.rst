@@ -129,7 +129,7 @@ requirements and the worst paths of release 1.0.
      - The project's own timing report at +12% capacitance on every layout
        that closes, and its SLVT, banned-class and port skew scripts
      - passed, +56.0 ps at SS on the frozen design at +12%, ECO signed off
-       at +12% with +55.9 ps, 5.91% SLVT, port skew 20.5 ps (r06, r07, r08)
+       at +12% with +55.9 ps, 5.91% SLVT, sign-off's port skew 20.5 ps (r06, r07, r08)
    * - m1
      - A checkpoint taken while its predecessor is released could share a
        row being freed.

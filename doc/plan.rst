@@ -1296,9 +1296,12 @@ fill, tap cells and macros left out and tie cells counted as logic. The cell
 check of the routed DEF (``scripts/check_eco.py``) and the Vt recovery stage
 count it that way. The flow's cell report (``scripts/cell_report.py``)
 counts the cells of class CORE after detail placement, before the clock
-tree, the hold repair and the routed repair. The README's 5.91% for release
-1.0 is the routed count of the cell check (r07, as for its ECO), and its
-6.5% for the derivative is the placed count of the cell report.
+tree, the hold repair and the routed repair. Release 1.1 gave the
+derivative's SLVT share as 6.5%, the placed count of the cell report, and
+its closing note as 9.0%, the routed count. The README now gives the routed
+count for every design: 5.91% for release 1.0 and its ECO (r07), 9.01% for
+the derivative (r11). The run records before r13 keep the count that they
+name.
 
 =================  ===========================  ===========================
 Design             Placed, cell report          Routed, cell check

@@ -40,7 +40,7 @@ master that no LEF defines (r04).
      - +55.3 ps
    * - hold slack, func at FF (sign-off)
      - +7.2 ps
-   * - clock skew, port register skew
+   * - clock skew, port register skew (sign-off's ``port_skew_ns``)
      - 26.0 ps, 10.6 ps
    * - clock slew at TT
      - 32.4 ps

@@ -35,7 +35,7 @@ whole target took 14.5 minutes, of which the sign-off command took about
      - +5.0 ps
    * - setup slack, shift at SS
      - +1843 ps
-   * - clock skew, port register skew
+   * - clock skew, port register skew (sign-off's ``port_skew_ns``)
      - 29.7 ps, 10.5 ps
    * - clock slew at TT, insertion delay
      - 37.8 ps, 241 ps

@@ -84,7 +84,7 @@ scan shift through all 40 chains of the hand-off netlist among them.
    * - scan chains (39 on ``clk``, 1 on ``aclk``)
      - up to 348 flops, and 67
      - 327 to 371 flops, and 67
-   * - clock skew, port register skew
+   * - clock skew, port register skew (sign-off's ``port_skew_ns``)
      - 29.7 ps, 10.5 ps
      - 34.1 ps, 17.7 ps
    * - clock slew at TT

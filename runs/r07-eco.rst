@@ -137,7 +137,7 @@ both corners loaded.
      - Frozen (r06)
      - ECO (r07)
      - Limit
-   * - port register skew
+   * - port register skew, sign-off's ``port_skew_ns``
      - 17.7 ps
      - 20.5 ps
      - 30 ps

@@ -40,7 +40,7 @@ Sign-off, ``--only timing,placement,macros,grid,routing,power,ir,goals``
 
 ``goals`` failed only because the bench figures come from the bench run,
 which was left out. Setup was +50.5 ps at SS, hold +6.9 ps at FF, clock
-slew 35.3 ps at TT, port skew 14.8 ps and the drop 2.05% on ``VDD`` and
+slew 35.3 ps at TT, sign-off's port skew 14.8 ps and the drop 2.05% on ``VDD`` and
 1.61% on ``VSS``.
 
 The layout failed one target: the pin order. The rename pins were spread

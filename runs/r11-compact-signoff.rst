@@ -30,7 +30,10 @@ further attempt was needed. The pin order check passed on every edge, and
 the project's own checks passed on the derivative: scan shift through all
 40 chains of its hand-off netlist (longest 367 flops), the four-state run,
 the floorplan and scan check (70.5% of the core after placement, inside its
-62 to 76% band), SLVT 6.5% and no cell of a banned class, port skew 12.2 ps,
+62 to 76% band), SLVT 6.5% of the placed cells (the cell report; 9.01% of
+the routed standard cells by the cell check, the count that later tables
+use) and no cell of a banned class, port skew 12.2 ps from the mean arrival
+(the flow's own report),
 and the banned-cell check on its routed DEF with its failing demonstration
 on the frozen design.
 
@@ -68,7 +71,7 @@ for hold, with the derivative's parasitics extracted at +12% capacitance.
    * - setup slack at SS, hold slack at FF
      - +64.4 ps, +10.6 ps
      - +22.9 ps, +10.8 ps
-   * - port register skew
+   * - port register skew, sign-off's ``port_skew_ns``
      - 17.7 ps
      - 15.0 ps
    * - clock slew at TT (limit 60, derivative 55)
