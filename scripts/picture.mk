@@ -33,6 +33,7 @@ DRC_COVERAGE = $(PYTHON_EXE) scripts/drc_coverage.py
 
 # the script exits 3 when the union is short of the bar and nothing else failed
 drc-coverage:
+	@mkdir -p $(dir $(DRC_DRAW_DIR))
 	@last=0; runs=""; status=3; \
 	while [ $$status -eq 3 ] && [ $$last -lt $(DRC_MAX_DRAWS) ]; do \
 	  first=$$((last + 1)); last=$$((last + $(DRC_PARALLEL))); [ $$last -le $(DRC_MAX_DRAWS) ] || last=$(DRC_MAX_DRAWS); \
