@@ -16,12 +16,14 @@ parser.add_argument("--count", type=int, required=True)
 parser.add_argument("--hold-count", type=int, required=True)
 parser.add_argument("--summary", required=True)
 parser.add_argument("--excerpt", required=True)
+parser.add_argument("--no-raised", action="store_true",
+                    help="the parasitics were extracted at the raised capacitance, so they are not raised again")
 args = parser.parse_args()
 
 GROUPS = [
     ("Restore bus", [("restore_read", "map read registers to restore output registers"),
                      ("restore_output", "restore output registers to rs_ ports")]),
-    ("Free-list next state", [("free_list", "into the bank free vectors and candidates")]),
+    ("Free-list next state", [("free_list", "into the free vectors, candidates, offers and free counts")]),
     ("SRAM", [("sram_read", "macro outputs into flops"), ("sram_write", "into macro inputs")]),
     ("Ports", [("rename_ready", "rn_ inputs to rn_ready"), ("branch_input", "from br_ inputs"),
                ("rob_input", "from rob_ inputs")]),
@@ -86,6 +88,8 @@ for session in sessions:
         if abs(mine - figure) > TOLERANCE_PS or abs(mine - reported) > TOLERANCE_PS:
             fail(f"{session} {check}: {mine:.4f} ps here, {figure:.4f} ps in report.json, {reported:.1f} ps in {rpt}")
         agreement.append((session, check, mine, figure, reported))
+    if args.no_raised and ("raised" in rows or (paths_dir / session / "raised.tsv").exists()):
+        fail(f"{session}: timed again at raised parasitics, which this level's extraction carries already")
     if "raised" in rows:
         raised_worst[session] = (float(rows["raised"]["setup_ps"]), float(rows["raised"]["hold_ps"]))
 
@@ -224,7 +228,8 @@ for session in sessions:
     folder = paths_dir / session
     rows = read_tsv(folder / "paths.tsv")
     nets = read_tsv(folder / "nets.tsv")
-    raised = {(row["section"], row["group"], row["rank"]): row for row in read_tsv(folder / "raised.tsv")}
+    raised = {} if args.no_raised else {(row["section"], row["group"], row["rank"]): row
+                                        for row in read_tsv(folder / "raised.tsv")}
     expected = []
     if "setup_groups" in wanted:
         expected += [("setup", name, args.count) for name in groups]
@@ -246,10 +251,11 @@ for session in sessions:
             if not start_ok or not end_ok or abs(float(row["slack_ps"]) - slack) > 0.001:
                 fail(f"{where} is not the path in paths.tsv ({row['start']} to {row['end']}, {row['slack_ps']} ps)")
             key = (section, group, row["rank"])
-            if key not in raised:
-                fail(f"{session}: no raised slack for {section} {group} {row['rank']}")
-            if abs(float(raised[key]["slack_ps"]) - slack) > 0.001:
-                fail(f"{where}: asked again by start, end and edge, the path has {raised[key]['slack_ps']} ps, not {slack}")
+            if not args.no_raised:
+                if key not in raised:
+                    fail(f"{session}: no raised slack for {section} {group} {row['rank']}")
+                if abs(float(raised[key]["slack_ps"]) - slack) > 0.001:
+                    fail(f"{where}: asked again by start, end and edge, the path has {raised[key]['slack_ps']} ps, not {slack}")
             delays = analyse(head, lines, where, macro_master)
             loads = [net for net in nets if (net["section"], net["group"], net["rank"]) == key]
             drivers = {pin_of(stage[2]) for stage in delays["stages"] if stage[5] != "end"}
@@ -260,7 +266,8 @@ for session in sessions:
             paths.append({
                 "session": session, "section": section, "group": group, "rank": int(row["rank"]),
                 "start": row["start"], "end": row["end"], "edge": row["edge"], "slack": slack,
-                "raised": float(raised[key]["raised_slack_ps"]), "pin_ff": pin_ff, "wire_ff": wire_ff,
+                "raised": None if args.no_raised else float(raised[key]["raised_slack_ps"]),
+                "pin_ff": pin_ff, "wire_ff": wire_ff,
                 "wire_share": wire_ff / (pin_ff + wire_ff) if pin_ff + wire_ff else 0.0,
                 "head": head, **delays,
             })
@@ -268,11 +275,15 @@ for session in sessions:
 # summary of every path
 COLUMNS = ["session", "section", "group", "rank", "start", "end", "edge", "slack", "raised", "external", "cell", "wire",
            "sram", "launch_latency", "capture_latency", "skew", "pin_ff", "wire_ff", "wire_share"]
+if args.no_raised:
+    COLUMNS.remove("raised")
 with open(args.summary, "w") as stream:
-    stream.write("\t".join(COLUMNS + ["difference"]) + "\n")
+    stream.write("\t".join(COLUMNS + ([] if args.no_raised else ["difference"])) + "\n")
     for path in paths:
         values = [f"{path[column]:.3f}" if isinstance(path[column], float) else str(path[column]) for column in COLUMNS]
-        stream.write("\t".join(values + [f"{path['raised'] - path['slack']:.3f}"]) + "\n")
+        if not args.no_raised:
+            values.append(f"{path['raised'] - path['slack']:.3f}")
+        stream.write("\t".join(values) + "\n")
 
 # excerpt
 out = []
@@ -282,26 +293,40 @@ def row_text(path, label, width=2):
     start = short(path["start"]).rsplit("/", 1)[0]
     sram = f"{path['sram']:6.1f}" if path["sram"] else "     -"
     label = f"{label:<{width}}" if isinstance(label, str) else f"{label:>{width}}"
-    return (f"{label} {start:<{max(38, 46 - width)}.{max(38, 46 - width)}} {short(path['end']):<48.48} {path['slack']:7.1f}"
-            f" {path['cell']:6.1f} {path['wire']:5.1f} {sram} {path['skew']:6.1f} {100 * path['wire_share']:4.0f}%"
-            f" {path['raised']:7.1f} {path['raised'] - path['slack']:5.1f}")
+    text = (f"{label} {start:<{max(38, 46 - width)}.{max(38, 46 - width)}} {short(path['end']):<48.48} {path['slack']:7.1f}"
+            f" {path['cell']:6.1f} {path['wire']:5.1f} {sram} {path['skew']:6.1f} {100 * path['wire_share']:4.0f}%")
+    if args.no_raised:
+        return text
+    return text + f" {path['raised']:7.1f} {path['raised'] - path['slack']:5.1f}"
 
 
 def header(width=2):
-    return (f"{'':>{width}} {'start':<{max(38, 46 - width)}} {'end':<48} {'slack':>7} {'cell':>6} {'wire':>5} {'sram':>6} {'skew':>6}"
-            f" {'wire':>5} {'+12%':>7} {'diff':>5}")
+    text = (f"{'':>{width}} {'start':<{max(38, 46 - width)}} {'end':<48} {'slack':>7} {'cell':>6} {'wire':>5} {'sram':>6} {'skew':>6}"
+            f" {'wire':>5}")
+    if args.no_raised:
+        return text
+    return text + f" {'+12%':>7} {'diff':>5}"
 verdict = report.get("verdict", "?")
 inputs = report.get("inputs", {})
 out.append(f"Worst paths by group, generated by scripts/path_groups.py with flow/scripts/path_groups.tcl")
 out.append(f"Sign-off run {signoff} (verdict {verdict}), design {next((k for k in inputs if k.endswith('.def')), '?')} "
            f"sha256 {next((v for k, v in inputs.items() if k.endswith('.def')), '?')[:12]}")
-out.append("Parasitics are sign-off's SPEF, and +12% is the same SPEF with every capacitance raised 12% (scripts/scale_spef_cap.py).")
+if args.no_raised:
+    out.append("Parasitics are sign-off's SPEF, extracted with the updated kit's rules, which carry the raised capacitance.")
+else:
+    out.append("Parasitics are sign-off's SPEF, and +12% is the same SPEF with every capacitance raised 12% (scripts/scale_spef_cap.py).")
 out.append("Times in ps. cell and wire are the data path's cell and wire delay, sram the macro's clock-to-output, skew the")
 out.append("capture clock latency less the launch one, wire the share of the path's load capacitance that is wire.")
 out.append("")
 out.append("Worst slack against sign-off")
-out.append(f"  {'session':<9} {'check':<6} {'here':>9} {'report.json':>12} {'report':>8} {'+12%':>8}")
+if args.no_raised:
+    out.append(f"  {'session':<9} {'check':<6} {'here':>9} {'report.json':>12} {'report':>8}")
+else:
+    out.append(f"  {'session':<9} {'check':<6} {'here':>9} {'report.json':>12} {'report':>8} {'+12%':>8}")
 for session, check, mine, figure, reported in agreement:
+    if args.no_raised:
+        out.append(f"  {session:<9} {check:<6} {mine:9.2f} {figure:12.2f} {reported:8.1f}")
+        continue
     raised_text = ""
     if session in raised_worst:
         raised_text = f"{raised_worst[session][0 if check == 'setup' else 1]:8.1f}"
@@ -318,10 +343,13 @@ for number, (title, members) in enumerate(GROUPS, 1):
         for path in mine:
             out.append(row_text(path, path["rank"]))
         data = [path["cell"] + path["wire"] + path["sram"] for path in mine]
-        out.append(f"   mean: cell {sum(p['cell'] for p in mine) / len(mine):.1f}, wire {sum(p['wire'] for p in mine) / len(mine):.1f},"
-                   f" sram {sum(p['sram'] for p in mine) / len(mine):.1f}, skew {sum(p['skew'] for p in mine) / len(mine):.1f},"
-                   f" wire load {100 * sum(p['wire_ff'] for p in mine) / max(1e-9, sum(p['wire_ff'] + p['pin_ff'] for p in mine)):.0f}%,"
-                   f" +12% costs {min(p['slack'] - p['raised'] for p in mine):.1f} to {max(p['slack'] - p['raised'] for p in mine):.1f}")
+        mean = (f"   mean: cell {sum(p['cell'] for p in mine) / len(mine):.1f}, wire {sum(p['wire'] for p in mine) / len(mine):.1f},"
+                f" sram {sum(p['sram'] for p in mine) / len(mine):.1f}, skew {sum(p['skew'] for p in mine) / len(mine):.1f},"
+                f" wire load {100 * sum(p['wire_ff'] for p in mine) / max(1e-9, sum(p['wire_ff'] + p['pin_ff'] for p in mine)):.0f}%")
+        if not args.no_raised:
+            mean += (f", +12% costs {min(p['slack'] - p['raised'] for p in mine):.1f} to"
+                     f" {max(p['slack'] - p['raised'] for p in mine):.1f}")
+        out.append(mean)
     out.append("")
 
 
@@ -359,7 +387,8 @@ def full_report(path):
     out.append(f"  {path['capture_clock']} at {path['capture_edge']:.1f}, capture latency {path['capture_latency']:.1f}"
                f" through {path['capture_cells']} clock cells")
     out.append("  " + ", ".join(f"{name} {value:.1f}" for name, value in path["adjustments"].items()))
-    out.append(f"  data required {path['required']:.1f}, slack {path['slack']:.1f}, at +12% {path['raised']:.1f}")
+    required = f"  data required {path['required']:.1f}, slack {path['slack']:.1f}"
+    out.append(required if args.no_raised else required + f", at +12% {path['raised']:.1f}")
     out.append("")
 
 

@@ -119,13 +119,13 @@ proc slack_between {side start finish edge} {
   format %.4f [get_property [lindex $ends 0] slack]
 }
 
-set again {}
-foreach path $kept {
-  lassign $path section group rank side start finish edge
-  lappend again [slack_between $side $start $finish $edge]
-}
-
 if {$::env(PATHS_RAISED_SPEF) ne ""} {
+  set again {}
+  foreach path $kept {
+    lassign $path section group rank side start finish edge
+    lappend again [slack_between $side $start $finish $edge]
+  }
+
   read_spef $::env(PATHS_RAISED_SPEF)
   puts $worst [format "raised\t%.4f\t%.4f" [sta::worst_slack -max] [sta::worst_slack -min]]
   set stream [open $out/raised.tsv w]
