@@ -129,6 +129,87 @@ hold, with the speed grade's parasitics extracted at +12% capacitance.
      - 1.6 mW
      - 1.59 mW
 
+Worst path of each group
+------------------------
+
+``make worst-paths`` timed both designs on the parasitics of the release
+run r15 (``r15-paths-vcr.txt`` and ``r15-paths-vcr_fast.txt``, written by
+``scripts/path_groups.py``). The frozen design's routed DEF there is the
+one of r06 and r08, byte for byte (its sha256 begins 4bea61383848); the
+speed grade's repeats every figure of r14 (the ``record`` check of r15).
+The frozen design is timed at the kit's capacitance and, in brackets, on
+the same parasitics raised 12%; the speed grade's extraction carries the
+raised capacitance already. Setup at SS in ``func``, hold at FF in ``func``,
+slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, release 1.0, frozen
+     - Setup, ``vcr_fast``
+     - Hold, release 1.0
+     - Hold, ``vcr_fast``
+   * - restore_read: map read registers to restore output registers
+     - +713.6 (+696.1 at +12%), ``u_map_store.read_q[57]`` to ``u_restore_if.map_q[57]``
+     - +682.2, ``u_map_store.read_q[217]`` to ``u_restore_if.map_q[217]``
+     - +21.5
+     - +17.5
+   * - restore_output: restore output registers to ``rs_`` ports
+     - +205.9 (+189.3), ``u_restore_if.map_q[192]`` to ``rs_map[192]``
+     - +177.1, ``u_reset_sync.reset_n_q`` to ``rs_valid``
+     - +63.4
+     - +57.7
+   * - free_list: into the free vectors, candidates, offers and free counts
+     - +66.3 (+56.0), ``u_vec`` bank 7 ``free_q[17]`` to its ``free_count_q[4]``
+     - +13.7, ``u_pred.offer_valid_q[0]`` to ``u_pred.free_count_q[5]``
+     - +20.1
+     - +17.0
+   * - sram_read: macro outputs into flops
+     - +530.7 (+512.5), epoch macro 3 to ``merge_set_q[227]``
+     - +365.9, epoch macro 2 to ``merge_set_q[153]``
+     - +138.7
+     - +153.5
+   * - sram_write: into macro inputs
+     - +399.9 (+380.8), ``u_recovery.state_q[3]`` to epoch macro 0 ``ren_in``
+     - +291.3, ``u_recovery.first_q`` to epoch macro 0 ``ren_in``
+     - +17.2
+     - +17.9
+   * - rename_ready: ``rn_`` inputs to ``rn_ready``
+     - +64.4 (+63.3), ``rn_ckpt`` to ``rn_ready[1]``
+     - +43.8, ``rn_vec_valid[0]`` to ``rn_ready[0]``
+     - +31.8
+     - +36.8
+   * - branch_input: from ``br_`` inputs
+     - +236.9 (+226.2), ``br_mispredict``
+     - +147.7, ``br_ckpt[0]``
+     - +26.8
+     - +16.7
+   * - rob_input: from ``rob_`` inputs
+     - +281.3 (+261.5), ``rob_pred_id[13]``
+     - +171.5, ``rob_vec_id[14]``
+     - +25.0
+     - +17.1
+   * - core_to_bus: ``clk`` to ``aclk``
+     - +73.4 (+71.9), ``u_reset_sync.reset_n_q`` to ``s_axi_awready``
+     - +42.0, ``u_reset_sync.reset_n_q`` to ``s_axi_wready``
+     - +30.0
+     - +36.0
+   * - bus_to_core: ``aclk`` to ``clk``
+     - +223.6 (+177.8), ``u_csr.write_word_q[7]`` to ``u_csr.error_q[1]``
+     - +72.3, ``u_csr.write_word_q[1]`` to ``u_csr.error_q[6]``
+     - +36.8
+     - +37.6
+
+The free-list group held only the free vectors and the candidates until
+this record, and missed the speed grade's worst path, which starts at an
+offer register and ends in the predicate list's pipelined free count. It
+now holds the offer registers and the free counts too, and release 1.0's
+worst path in it moves from +97.9 ps into a free vector (``r06-paths.txt``)
+to +66.3 ps into a bank's free count. At 1000 ps the count pipelines set the
+slack, and the rename inputs into the free vectors follow at +21.7 ps. The
+worst hold path of all, +7.6 ps from ``s_axi_wdata[0]``, lies in no group.
+
 Hold buffers
 ------------
 
@@ -143,6 +224,5 @@ rows (112). The bound cost 365 clock buffers.
 Not done
 --------
 
-The worst paths of each group (``make worst-paths``) are not part of this
-record. The drc windows of the level were those of sign-off's own draw. No
-figure was taken at a period below 1000 ps.
+The drc windows of the level in this run were those of sign-off's own draw;
+run r16 adds further draws. No figure was taken at a period below 1000 ps.
