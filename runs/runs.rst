@@ -159,3 +159,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,437
      - ``r14-fast-signoff.rst``
+   * - r15
+     - 0c9aff7
+     - release 1.2, four designs, SIGNOFF PASS with the release bars
+     - +64.4 (frozen), +55.9 (ECO), +22.9 (derivative), +13.7 (speed grade)
+     - 0
+     - +10.6 (frozen), +10.4 (ECO), +10.8 (derivative), +7.6 (speed grade)
+     - as r06, r07, r11 and r14
+     - 0 beyond the stock markers
+     - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade)
+     - ``r15-release.rst``
