@@ -169,3 +169,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade)
      - ``r15-release.rst``
+   * - r16
+     - layouts of 0c9aff7
+     - drc draws by seed on the derivative and the speed grade
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 beyond the stock markers in 182 of 196 (derivative) and 233 of 256 (speed grade) windows
+     - as r15
+     - ``r16-drc-coverage.rst``
