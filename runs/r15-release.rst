@@ -106,3 +106,15 @@ RTL is the same for all four levels.
 The ``rtl`` check rests on 20,000 random cycles for 65 of 43,179 compare
 points in the frozen design and the ECO, 64 in the derivative and 63 in the
 speed grade, all in the free-count pipelines.
+
+CI, ``.ci/run`` in a clean clone of da81a16 (release 1.2 with the records
+of r15 and r16) and an empty ``HOME``, passed all 15 steps in 13 minutes 33
+seconds, with the speed grade's four steps among them:
+
+.. code-block:: text
+
+   ci: fast-global passed in 71 s
+   ci: fast-equiv passed in 19 s
+   ci: fast-early passed in 94 s
+   ci: fast-floorplan passed in 14 s
+   ci: 15 passed, 0 failed
