@@ -3,7 +3,13 @@ include flow/config.mk
 include $(TOOLS_DIR)/tools.mk
 
 export BUILD ?= build/$(LEVEL)
-RTL_FILES ?= $(shell python3 scripts/design_files.py design.json 2>/dev/null || ls rtl/*.sv)
+# a level with RTL files of its own names them in its design file; set here and not taken from the environment,
+# because a make of another level exports its own list
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_FILE))
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files read from $(DESIGN_FILE))
+endif
 export RTL_FILES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 

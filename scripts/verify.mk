@@ -124,8 +124,8 @@ BENCH_PERIOD_NS = 1.1111
 # $(call bench_run,rtl folder,plusargs,log)
 bench_run = $(call simulate,vcr_tb,$(1),$(BENCH_LIBRARY) $(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD_NS),$(3))
 
-# every run of the bench on the RTL with the assertions bound, as design.json lists the runs
-BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# every run of the bench on the RTL with the assertions bound, as the level's design file lists the runs
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'
 
 .PHONY: bench-assertions bench-assertions-fail
 bench-assertions:
