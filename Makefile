@@ -195,3 +195,4 @@ include flow/update.mk
 include scripts/paths.mk
 include scripts/picture.mk
 include scripts/clock.mk
+include scripts/power.mk
