@@ -135,7 +135,8 @@ check-floorplan-fails: $(PLACED_DEF)
 CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
 CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails \
-  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan
+  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan \
+  ci-lp-global ci-lp-equiv ci-lp-early ci-lp-floorplan ci-lp-assertions
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; left=""; \
@@ -165,7 +166,7 @@ ci-floorplan:
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory check-floorplan-fails PNR_THREADS=$(CI_THREADS)
 
-# the derivative and the speed grade, each through global placement on the updated kit
+# the derivative, the speed grade and the power-recovery level, each through global placement on the updated kit
 define level_ci_steps
 ci-$(1)-global:
 	$$(MAKE) --no-print-directory LEVEL=$(2) BUILD=build/$(2) global PNR_THREADS=$$(CI_THREADS) SYNTH_THREADS=$$(CI_THREADS)
@@ -179,6 +180,11 @@ ci-$(1)-floorplan:
 endef
 $(eval $(call level_ci_steps,compact,vcr_compact))
 $(eval $(call level_ci_steps,fast,vcr_fast))
+$(eval $(call level_ci_steps,lp,vcr_lp))
+
+# the power-recovery level's own RTL with the bench's assertions and those on its new state
+ci-lp-assertions:
+	$(MAKE) --no-print-directory LEVEL=vcr_lp BUILD=build/vcr_lp bench-assertions bench-assertions-fail
 
 clean:
 	rm -rf $(BUILD)

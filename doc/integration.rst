@@ -1369,6 +1369,20 @@ Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_orde
 
 .. end of pin order of vcr_fast
 
+Pin positions of vcr_lp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power-recovery level ``vcr_lp`` has the outline of release 1.0, 311.04
+um by 77.76 um, and the same pins on the same edges and layers in the same
+order as the tables above. Only positions that its own layout moved differ
+from them. ``make check-pin-order`` holds its placed design to the order
+above and to the positions below, and ``make signoff`` runs it on every
+build.
+
+.. pin order of vcr_lp, written by make pin-order
+
+.. end of pin order of vcr_lp
+
 Port budgets
 ------------
 

@@ -1,5 +1,6 @@
 export DESIGN ?= vcr
-# the implementation level: vcr, its derivative vcr_compact or its speed grade vcr_fast, whose settings follow at the end
+# the implementation level: vcr, its derivative vcr_compact, its speed grade vcr_fast or its power-recovery level vcr_lp,
+# whose settings follow at the end
 export LEVEL ?= $(DESIGN)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -123,4 +124,7 @@ include flow/vcr_compact.mk
 endif
 ifeq ($(LEVEL),vcr_fast)
 include flow/vcr_fast.mk
+endif
+ifeq ($(LEVEL),vcr_lp)
+include flow/vcr_lp.mk
 endif

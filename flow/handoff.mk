@@ -14,10 +14,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.cs
 # the views of one design, and of both the frozen design and the ECO, each in its own folder
 .PHONY: handoff handoff-views check-handoff pin-order check-pin-order check-pin-order-fails
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
-ifneq ($(filter vcr_compact vcr_fast,$(LEVEL)),)
+ifneq ($(filter vcr_compact vcr_fast vcr_lp,$(LEVEL)),)
 handoff: handoff-views
 else
-handoff: handoff-views eco-handoff compact-handoff fast-handoff
+handoff: handoff-views eco-handoff compact-handoff fast-handoff lp-handoff
 endif
 
 $(HANDOFF_DIR)/timing/summary.txt: $(FINAL_REPORTS)
@@ -82,8 +82,8 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_li
 check-handoff: $(HANDOFF_DIR)/checked
 
 # the pin table of the integration notes, from the placed design, and the order of release 1.0 held on it;
-# the derivative and the speed grade have tables of their own
-PIN_ORDER_SECTION = $(if $(filter vcr_compact vcr_fast,$(LEVEL)),--section $(LEVEL))
+# the derivative, the speed grade and the power-recovery level have tables of their own
+PIN_ORDER_SECTION = $(if $(filter vcr_compact vcr_fast vcr_lp,$(LEVEL)),--section $(LEVEL))
 pin-order: $(PLACED_DEF) scripts/pin_order.py
 	python3 scripts/pin_order.py $< --update doc/integration.rst $(PIN_ORDER_SECTION)
 check-pin-order: $(PLACED_DEF) scripts/pin_order.py
@@ -107,7 +107,7 @@ check-pin-order-fails: build/$(DESIGN)/place/$(DESIGN).def scripts/pin_order.py 
 	  || { echo "the pin order check missed the swapped scan pins"; exit 1; }; \
 	echo "the pin order check failed on both swapped copies, as it must"
 
-# sign-off from an empty build: both designs to GDS and their hand-off views, then for each the sign-off command
+# sign-off from an empty build: every design to GDS and their hand-off views, then for each the sign-off command
 # and the project's own checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
@@ -121,13 +121,15 @@ COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-c
   signoff-compact-pin-order signoff-compact-cells
 FAST_SIGNOFF_STEPS = signoff-fast-command signoff-fast-verify signoff-fast-floorplan signoff-fast-targets \
   signoff-fast-pin-order signoff-fast-cells
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS)
+LP_SIGNOFF_STEPS = signoff-lp-command signoff-lp-verify signoff-lp-floorplan signoff-lp-targets signoff-lp-pin-order \
+  signoff-lp-cells signoff-lp-assertions
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(LP_BUILD)
 	@if ! $(MAKE) --no-print-directory signoff-build; then echo "signoff: the build failed, nothing was judged"; exit 1; fi
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS); do \
 	  echo "signoff: $${step#signoff-}"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $${step#signoff-}"; fi; \
 	done; \
@@ -135,7 +137,7 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-build:
-	$(MAKE) --no-print-directory final reports handoff compact fast
+	$(MAKE) --no-print-directory final reports handoff compact fast lp
 
 # only SIGNOFF PASS counts, not an open verdict
 signoff_command = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(2) 2>&1; status=$$?; \
@@ -249,3 +251,34 @@ signoff-fast-pin-order:
 
 signoff-fast-cells:
 	$(call level_cell_check,$(FAST_BUILD))
+
+# the power-recovery level in its own folder, with its own RTL files, by the same rules and scripts with its own settings
+LP_BUILD = build/vcr_lp
+LP_MAKE = $(MAKE) --no-print-directory LEVEL=vcr_lp BUILD=$(LP_BUILD)
+.PHONY: lp lp-handoff
+lp:
+	$(LP_MAKE) final reports
+lp-handoff:
+	$(LP_MAKE) handoff-views
+
+signoff-lp-command:
+	$(call signoff_command,signoff/vcr_lp.toml,$(LP_BUILD)/signoff.log)
+
+# the four-state run on the level's RTL and hand-off netlist, and the hand-off netlist through every chain
+signoff-lp-verify:
+	$(LP_MAKE) scan-shift four-state SCAN_NETLIST=$(LP_BUILD)/handoff/$(DESIGN).v FOUR_STATE_NETLIST=$(LP_BUILD)/handoff/$(DESIGN).v
+signoff-lp-floorplan:
+	$(LP_MAKE) check-floorplan check-floorplan-fails
+signoff-lp-targets:
+	$(LP_MAKE) check-targets check-targets-fails
+
+# the release 1.0 order on the level's pins, and its own positions in the integration notes
+signoff-lp-pin-order:
+	$(LP_MAKE) check-pin-order check-pin-order-fails
+
+signoff-lp-cells:
+	$(call level_cell_check,$(LP_BUILD))
+
+# the bench's assertions and those on the level's new state, on its own RTL, and their bad inputs
+signoff-lp-assertions:
+	$(LP_MAKE) bench-assertions bench-assertions-fail

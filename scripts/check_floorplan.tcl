@@ -52,8 +52,9 @@ if {$::env(LEVEL) eq "vcr_compact"} {
   set target_die_area 20000.0
   set utilization_low 62.0
   set utilization_high 76.0
-} elseif {$::env(LEVEL) eq "vcr_fast"} {
-  # the speed grade keeps the core of release 1.0, and its utilization follows from the cells at 1.0 GHz
+} elseif {$::env(LEVEL) in {vcr_fast vcr_lp}} {
+  # the speed grade and the power-recovery level keep the core of release 1.0, and their utilization follows
+  # from their cells
   set target_core_height 73.44
   set target_die_area 24190.0
   set utilization_low 48.0
