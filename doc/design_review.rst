@@ -14,7 +14,10 @@ to D6 from the review of the section Derivative vcr_compact, read with the
 plan of release 1.0. Rows F1 to F5 were found in the speed grade's part of
 the plan and its limits before the limits were locked, and rows V1 to V5
 come from the review of the section Speed grade vcr_fast, read with the
-requirements and the worst paths of release 1.0.
+requirements and the worst paths of release 1.0. Rows P1 to P4 were found in
+the power-recovery part of the plan and its limits before the limits were
+locked, and rows L1 to L6 come from the review of the section Power recovery
+vcr_lp, read with the requirements and the power breakdown of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +435,128 @@ requirements and the worst paths of release 1.0.
      - Corrected. The total of 89.5 mW and the drops stand.
      - Sign-off ``power`` and ``ir`` checks
      - passed (r14)
+   * - P1
+     - The levers first named could not reach the goal. Skipped all-zero
+       epoch writes yield about 2.7 mW less 0.3 mW for the flags, gating
+       wide registers by their valid about nothing, and the flow under 0.5
+       mW, about 2.4 to 3.4 mW against the 4.05 mW needed. About 4,300
+       registers of per-slot state that load in every cycle were not named.
+     - serious
+     - Per-slot clock gates are the first lever, valid gating is dropped,
+       and each lever's yield is computed from sign-off's per-instance power
+       of the ECO before it is built.
+     - Power breakdown of the ECO (``make power-breakdown``, ``make
+       power-levers``) and sign-off's ``power_mw`` of each ``vcr_lp`` attempt
+     - breakdown done, 9.9 mW from the three levers built (r17); level open
+   * - P2
+     - Slot p's epoch closes at its thread's next checkpoint in cycle X, its
+       flags are known in X+1 and the macro write lands at the end of X+2,
+       when p's pointer row gate is closed. Opened for the flags, the gate
+       loads another checkpoint's rows into p's pointers, and a later
+       mispredict on p restores the wrong map.
+     - serious
+     - The flags have their own gate per row, enabled by the epoch write of
+       that row, and are set or cleared at every epoch write at the edge of
+       the macro write.
+     - The locked bench on the level's RTL, and the level's assertions that
+       a merged set equals the set written, with covers of the reset of each
+       domain, a mispredict on the youngest checkpoint, slot reuse after a
+       skipped write, back-to-back checkpoints and a walk one cycle after a
+       write
+     - open
+   * - P3
+     - Synthesis, the equivalence check, the four-state run and the
+       assertion runs took their RTL files from ``design.json``, so the
+       level would build the released units, and editing ``design.json``
+       would rebuild the released levels with the new RTL.
+     - serious
+     - The level's make include names ``designs/vcr_lp.json``, every step
+       reads its file list from it, and the list is never taken from the
+       environment, since a make of one level exports its list to the makes
+       that it starts. ``design.json`` is unchanged.
+     - The ``record`` check of the four released levels in the same ``make
+       signoff``, and the equivalence of the level's netlist with its own RTL
+     - open
+   * - P4
+     - The speed grade's leaf bound cost 365 clock buffers, which switch in
+       every cycle, to remove hold buffers that switch with their data, and
+       Vt recovery cuts leakage, of which the standard cells have about 0.05
+       mW.
+     - moderate
+     - Each change of the tree is judged by ``clock_power_mw``, the leaf
+       bound is kept only where it removes hold buffers on busy paths, and
+       Vt recovery is not counted as a power lever.
+     - ``clock_power_mw`` of each ``vcr_lp`` attempt in its record
+     - open
+   * - L1
+     - The plan had the rename and branch inputs reach the new slot gates,
+       but every slot event is decoded from registers. The real new
+       endpoints are the gates' enable pins, fed by deep register cones
+       (the release through the resolved bit at the head, the pop through
+       the older neighbour), with about 100 ps less than the register inputs
+       that they replace: 55 to 67 ps of gate setup and a clock 60 to 80 ps
+       ahead of the registers.
+     - moderate
+     - The plan names these cones and their budget of about 885 ps after the
+       derate, and widens an enable that misses to a superset decoded from
+       registered slot numbers, with each field's load condition keeping the
+       state exact.
+     - Worst paths by group, with the gates' enable pins as a group, at
+       global route and at sign-off, and sign-off's setup at SS
+     - open
+   * - L2
+     - The yields left out the charge of the 336 new gates' clock pins (2.19
+       fF each, about 0.4 mW with wires and buffers) and their enable logic,
+       and an ``ICGx1`` driving a pool slot's 24 clock pins (11.4 fF) gives
+       about 100 ps of slew at TT, so a buffer level behind the gate moves
+       its registers late against ungated launchers.
+     - minor
+     - The budget counts the gates' cost (71.6 mW expected, 74.5 mW at the
+       low bound), the tree buffers or sizes the gates, and the record counts
+       the hold buffers by the group that they serve.
+     - ``clock_power_mw``, sign-off's slew check and the hold buffers of
+       each attempt
+     - open
+   * - L3
+     - The yield charged every gated register the shared next-value bus, as
+       if the hold multiplexers could go. Under one gate per slot they must
+       stay: a resolution of slot 5 in the cycle in which slot 9 is
+       allocated would load slot 9's owner, sequence and older values into
+       slot 5.
+     - minor
+     - Every field keeps its own load condition behind the gate, and the
+       yield is about 0.4 mW better than computed.
+     - The assertion that every gated register equals its ungated next
+       value, with a cover of a resolution in the cycle of another slot's
+       allocation
+     - open
+   * - L4
+     - The release 1.0 pool has no ``scan_en`` port, and the plan said that
+       the top only passes ``POOL``, so the pool's gates would have no test
+       enable and shifting through 2,304 pool flops would corrupt the
+       chains.
+     - minor
+     - The top also passes ``scan_en`` to the pool.
+     - Scan shift simulation of the level's netlist through every chain
+     - open
+   * - L5
+     - Twelve of the fifteen cases that show the locked assertions firing
+       patch the released pool or pointer table, so on the level's RTL they
+       would not apply, and the locked assertions would never be shown
+       firing on the rewritten units.
+     - minor
+     - The cases whose damaged code still stands in the level's files are
+       carried over to them, and the others are listed.
+     - ``make LEVEL=vcr_lp bench-assertions-fail``
+     - open
+   * - L6
+     - A fault that costs only power passes every functional check: a read
+       enable left without the flag, or a slot enable decoded without its
+       slot number, loses its yield silently until the layout's power run.
+     - minor
+     - An assertion holds a flagged macro's read enable low at the walk, and
+       the level's activity run prints the duty of each group of new gates
+       and fails outside a margin of the rates that the yields assumed.
+     - ``make LEVEL=vcr_lp bench-assertions`` and ``make LEVEL=vcr_lp
+       activity``
+     - open

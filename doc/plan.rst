@@ -1379,6 +1379,256 @@ meets with every other target is reported as a figure of that database,
 with the port budgets taken at their shares of that period. The README then
 says that the level is not signed off at 1.0 GHz.
 
+Power recovery vcr_lp
+---------------------
+
+``vcr_lp`` is the block of release 1.0 (``POOL`` = 96) at 900 MHz with two
+changes to its RTL that cut the power of the workload run. Every target of
+``vcr`` holds: the clocks, the uncertainty and the port budgets in
+picoseconds, scan, SLVT at most 32%, the static drop at most 3% per rail with
+each SRAM at 2.5 mW, and signals on M1 to M7. Like the derivative and the
+speed grade it is synthesized and laid out on the updated kit, in the outline
+of release 1.0 with the same pins on the same edges in the same order. Its
+goal is ``power_mw`` at most 77.0 mW at sign-off, 4.05 mW (5%) below the
+81.05 mW of the kit-update ECO. The interface, the outcome of every cycle at
+every port and the six-cycle restore do not change.
+
+The released levels rebuild as they are, so the changed units are new files under ``rtl/lp`` that keep their module names: ``vcr_ckpt_pool``,
+``vcr_ptr_table``, ``vcr_epoch_store`` and the top ``vcr``. The top passes
+``POOL`` to the epoch store and ``scan_en`` to the pool, whose new clock
+gates need their test enable, and is otherwise that of release 1.0. ``designs/vcr_lp.json`` lists the level's
+files and has no defines. The level's make include ``flow/vcr_lp.mk``, which
+``LEVEL=vcr_lp`` selects, names that file, and the RTL file list of every
+step (synthesis, the equivalence check, the four-state run and the assertion
+runs) is read from it. ``design.json`` is not touched. The list is never
+taken from the environment, because a make of one level exports its own list
+to the makes that it starts.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's power check was run alone on the ECO of release 1.0
+(run r17). It takes the activity of the gate-level workload run, 3,129 cycles
+over 3,478 ns, and reports 81.05 mW at TT, of which 30.0 mW is the allowance
+of 12 x 2.5 mW that it adds to the SRAMs and that no design change moves.
+``make power-breakdown`` sums its per-instance table by kind and by unit.
+The split of each macro's power between its clocks is the macro Liberty's
+1.345 pJ per clock edge times the toggles of that clock pin in the run's
+activity. The register clock pins come from an OpenSTA session of the
+project's own on the same netlist, parasitics and activity with every other
+register pin at rest. Both are estimates, and every other row is sign-off's.
+
+=====================================  =========  ======================================
+Kind                                   mW         Source
+=====================================  =========  ======================================
+Macro write clocks (12)                23.99      epoch 6 x 2.19, map 1.70 to 1.88 each
+Macro read clocks (12)                 4.83       epoch 6 x 0.75, map 6 x 0.06
+Register clock pins (13,629)           8.23       own analysis
+Clock tree buffers and inverters       5.32       1,085 cells
+Signal buffers and inverters           3.30       13,122 cells
+Combinational logic                    1.67
+Register data                          1.64       registers less their clock pins
+Leakage                                1.60       1.55 of it in the macros
+Clock gates (129)                      0.25
+Hold buffers (1,575)                   0.19
+Macro data pins and outputs            0.04
+SRAM allowance                         30.00
+Total                                  81.05      ``power_mw``
+=====================================  =========  ======================================
+
+Sign-off's own groups are ``clock_power_mw`` 5.58, ``sequential_power_mw``
+9.88, ``combinational_power_mw`` 5.19, ``macro_power_mw`` 60.41 (with the
+allowance), ``internal_power_mw`` 41.64, ``switching_power_mw`` 7.81 and
+``leakage_power_mw`` 1.60. By unit, the epoch store takes 20.8 mW, 18.4 of it
+in its macros, the map store 13.7 mW, the pointer table 5.0 mW, 2.4 of it in
+register clock pins, and the pool 3.7 mW, 2.7 of it in register clock pins.
+Every other unit takes under 2 mW.
+
+``make activity`` counts, in a simulation of the same workload run with a
+counter bound into every macro wrapper, the cycles in which each macro clock
+runs and the epoch writes whose 64 bits are all zero. Over the run's 3,140
+cycles the epoch write clocks run in 90% of cycles and their read clocks in
+31%, since the run's second phase walks after one mispredict in 16
+checkpoints. The map write clocks run in 70 to 77% and their read clocks in
+2.5%. The estimates of the plan before measurement, about 2.3 mW in all read
+clocks and 2 to 2.5 mW in the macros' data pins, were wrong: the epoch read
+clocks alone take 4.5 mW, and sign-off charges the data pins 0.04 mW.
+
+==================  ======  ======  ======  ======  ======  ======
+Epoch macro         0       1       2       3       4       5
+==================  ======  ======  ======  ======  ======  ======
+All-zero writes     18.1%   19.9%   24.8%   38.5%   8.2%    45.1%
+All-zero walk rows  26.2%   22.8%   34.0%   66.4%   6.7%    47.3%
+==================  ======  ======  ======  ======  ======  ======
+
+Macro 4 holds predicate registers 0 to 63, and macro 5 the other 32
+predicate and the 16 configuration registers.
+
+Levers and budget
+~~~~~~~~~~~~~~~~~
+
+Each lever's yield was computed from these figures before it was built
+(``make power-levers``). A clock gate is taken at 0.44 uW plus 11.4 uW per
+unit of its enable's duty, the straight-line fit of the design's 129 gates.
+
+====================================  ========  ============================================================
+Lever                                 Yield mW  Basis
+====================================  ========  ============================================================
+Per-slot clock gates                  5.20      4,224 registers of per-slot state load in every cycle (pool
+                                                2,304, pointer table 1,152, row-free bits 768), and about one
+                                                slot changes a cycle. Their clock pins and the tree leaves
+                                                that feed them, less 240 gates and the gated pins. 3.54 if
+                                                the leaves kept switching, 4.61 at twice the enable rates
+Skipped all-zero epoch writes         3.18      Each epoch write clock's 2.19 mW times its zero share, less
+                                                576 flags behind 96 row gates (0.20)
+Skipped walk reads of flagged rows    1.52      Each epoch read clock's 0.75 mW times its zero share at the
+                                                walk
+Map write data per dirty slice        0.10      Not built
+Clock tree, fewer smaller buffers     0.35      A tenth of the tree outside the per-slot leaves, judged by
+                                                ``clock_power_mw``
+Vt recovery                           0.05      At most, all of the standard cells' leakage. Not a lever
+Wide registers gated by their valid   0.06      The valids are high in 61 to 96% of the run. Not built
+====================================  ========  ============================================================
+
+The first three are built. Together they are worth about 9.9 mW. The table
+leaves out the charge of the 336 new gates' clock pins, 2.19 fF each against
+0.48 fF for a scan flop, which the tree drives in every cycle (about 0.4 mW
+with their wires and buffers), and their enable logic (about 0.05 mW). It
+also charges each gated register the shared next-value bus on its D pin
+(0.40 mW), which the gated registers do not see, because every field keeps
+its own load condition behind the slot's gate. The level is therefore
+expected at about 71.6 mW, 5.4 mW inside the goal. With the per-slot gates
+at their low bound of 3.54 mW, the skipped writes alone and the gates' own
+cost, it comes to about 74.5 mW, so the goal holds without the skipped
+reads. The three
+layouts of this RTL at 900 MHz took 80.7, 81.05 and 81.0 mW, so the flow is
+not counted on.
+
+Zero flags and skipped epoch writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch store keeps a zero flag for each epoch row and epoch macro, 96 x 6
+= 576 flags. At every epoch write (``write_enable_q``), macro k is written
+only when slice k of the registered write data, 64 bits, holds a one. The
+six flags of the written row are set or cleared from the same six zero bits
+at the same clock edge as the macro write, so a flag always tells whether
+the row's last write of that macro was skipped. The slice of macro 5 above
+bit 47 is always zero and counts in its test.
+
+Each row's flags have their own clock gate, enabled by reset or by an epoch
+write whose row decodes to that row. They never share the clock gates of the
+pointer rows. Those open only when their slot is allocated. The epoch of
+slot p is written when its thread takes its next checkpoint, at the end of
+the second cycle after it, when p's row gate is closed. Opened by the epoch
+write, it would load the pointers of that later allocation into slot p,
+which is still live, and a later mispredict on p would restore the wrong
+map.
+
+A walk reads epoch macro k of its row only when the row's flag of macro k is
+clear. The flags of the row read are registered beside the walk's read stage,
+and the merge register takes zeros in place of each flagged macro's read
+data, so the merged set is exactly the set that was written. The accumulator
+merge is unchanged. An epoch write accepted up to the cycle of a mispredict
+lands before the walk reads its row, so a walk reads a row one cycle after
+its last write at the earliest, for the flags as for the macro. A reset of
+``clk`` clears every flag. A row whose write was skipped and whose slot is
+then reused is written again before any walk reads it, because an epoch row
+is read only by a walk through a live checkpoint whose epoch was closed.
+
+Per-slot clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each pool slot's live, resolved, owner, sequence, older and younger fields
+and its bit of the free slot vector, and each slot's written and shared row
+bits in the pointer table, sit behind one clock gate per slot and unit. Its
+enable is the OR of the events that can change the slot's state (allocation,
+release, resolution, the younger link, the hand-over of shared rows, a walk
+pop) and of reset, so that a synchronous reset reaches every gated flop.
+Every field keeps its own load condition behind the gate. The owner, sequence
+and older fields load only at the slot's allocation and the younger field
+only at the younger link, so a resolution that opens the gate in the cycle in
+which another slot is allocated leaves them as they are. The written and
+shared bits have their own slot gates, apart from the pointer rows' gates,
+for the reason above. Each map row allocator's 128 free-row bits sit behind
+eight gates of 16 rows, enabled when a row of the group is freed or taken, or
+at reset. ``scan_en`` opens every gate in ``shift``. The next value of each
+gated register is held in its own signal, so that an assertion can hold every
+gated register to the value that it would have taken ungated.
+
+Every event that opens a slot gate is decoded from registers, never from a
+port: an allocation from the request registers and the slot offer, a
+resolution from the registered branch inputs, a release from the head of the
+thread through the resolved bit of that slot, a walk pop from the walk state
+and the tail, and the younger link from the tail. The gate's enable is due
+earlier than the D pin that it replaces. Its setup at SS is 55 to 67 ps
+against 24 to 36 ps for a scan flop, and its clock arrives ahead of its
+registers' by the gate and any buffer behind it, 60 to 80 ps, so an enable
+has about 100 ps less than the register input had. With the 33 ps
+uncertainty, a cone into a gate enable has about 1111 - 33 - 80 - 67 = 931
+ps, 885 ps after the 5% derate. The deepest are the release (a 96-to-1
+select of the resolved bit at the head, the thread choice, then a 96-way
+decode) and the pop in the pointer table, which selects the older neighbour
+of the popped slot before its decode. Where a cone misses, the enable is
+widened to a superset decoded from registered slot numbers alone, and the
+field's own load condition keeps the state exact. The resolution term
+already opens a slot's gate for every branch report that names the slot,
+legal or not, so that the resolution checks stay off the enable. The gates'
+enable pins are read as a group of their own in the worst paths of each
+layout.
+
+Layout, hold and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every script is that of ``vcr``, with the updated kit's banned cells and
+raised capacitance as in the derivative and the macro clock gates sized for
+slew first (55 ps at SS). The level adds 336 clock gates to the 129 of release 1.0, which the tree
+builder takes as gates of the tree. An ``ICGx1`` behind which a pool slot's
+24 clock pins hang (11.4 fF before wire) gives about 100 ps of slew at TT,
+over the level's 55 ps bar, so the tree buffers or sizes those gates, and the
+extra level behind them moves their registers' clock late against ungated
+launchers. The record counts the hold buffers by the group that they
+serve. Each attempt
+is judged at global placement and global route by the worst paths of each
+group and by the power of a sign-off run ``--only power`` of its own, since
+the flow's estimate lacks the workload's activity. Each change of the tree is
+judged by ``clock_power_mw``. The leaf bound of the speed grade is not used
+at first, because it cost 365 clock buffers that switch in every cycle, and
+is kept only where it removes hold buffers on busy paths. Hold is repaired at
+its cause before buffers, and the record counts the hold buffers against the
+1,575 of release 1.0. Vt recovery is not counted as a power lever.
+
+If 77.0 mW is not met
+~~~~~~~~~~~~~~~~~~~~~
+
+A miss is met by three different attempts, each a change of RTL, tree
+structure or flow with its reason from the breakdown of the previous
+attempt, and each a run with its record and its own power run. If all three
+miss, the lowest figure signed off with every other target met is the
+result, the goal stays listed in ``signoff/pending`` with that figure and
+what limits it, and the README says so.
+
+Verification of vcr_lp
+~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench, model and assertions run on the level's RTL unchanged,
+which keeps every internal name that the bound assertions of the pool and the
+pointer table use. The assertions on the new state are bound from a file of
+their own and run in ``make LEVEL=vcr_lp bench-assertions``. They hold every
+merged set equal to the set written into its row, every skipped write to a
+flag set and no macro write, and every gated register of the pool, the
+pointer table, the row allocators and the flags to the value that it would
+have taken ungated, so that no slot gate holds back a slot's state change.
+An epoch macro's read enable must stay low at a walk read of a row whose
+flag is set. Cover counters show that the runs reach a reset of each clock
+domain alone
+in mid-traffic, a mispredict on the youngest checkpoint, a slot reused after
+a skipped write, back-to-back checkpoints, a walk one cycle after a write and
+the six-cycle restore. Each new assertion is seen to fail once on a damaged
+copy of the level's RTL. The scan shift simulation of the level's netlist
+shows every slot gate passing the clock in ``shift``. Sign-off's coverage,
+mutants and ``rtl`` equivalence run on the level's RTL, and the equivalence
+check of the flow proves its placed netlist equal to that RTL.
+
 Verification
 ------------
 

@@ -179,3 +179,13 @@ without the macros.
      - 0 beyond the stock markers in 182 of 196 (derivative) and 233 of 256 (speed grade) windows
      - as r15
      - ``r16-drc-coverage.rst``
+   * - r17
+     - 0c9aff7 (layout), a1323ea (scripts)
+     - power check alone on the ECO, breakdown by kind and unit
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as r15
+     - ``r17-eco-power.rst``
