@@ -18,3 +18,13 @@ $(PIN_ORDER_FILE): doc/integration.rst scripts/pin_order.py
 # each macro clock gate is sized for the slew at its macro pin as well as its lead, 5 ps inside the 60 ps allowed
 export CTS_MACRO_SLEW_MAX = 55
 LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
+
+# assertions
+# The released cases run as they are on the files that the level shares with release 1.0, and as copies on its own.
+# bench_row_lost_pc1 is not carried over: its row, 102, lies in a group of 16 rows that no run takes a row from at
+# POOL = 96, so the group's gate never loads the stuck value and the row stays free.
+LEVEL_BENCH_FILES = tb/vcr_lp_assertions.sv
+LEVEL_BENCH_CASES = tests/cases/bench_index_allocation.patch tests/cases/bench_index_restore_rows.patch \
+  $(wildcard tests/cases/lp/*.patch)
+LEVEL_BENCH_COVERS = core_reset_traffic axi_reset_traffic youngest_mispredict back_to_back_checkpoints \
+  back_to_back_epoch_writes walk_after_write skipped_slices reuse_after_skip stale_slice_masked restore_six_cycles

@@ -114,12 +114,15 @@ check-targets-fails: $(BUILD)/reports/summary.txt $(FINAL_DIR)/reports/summary.t
 	  echo "the target check failed on the damaged summary, as it must"
 
 # testbench assertions, each seen to fire on a patched copy of the RTL while the intact RTL passes. A case names
-# its run and the assertions that must fail in its 'Run:' and 'Expect:' lines.
+# its run and the assertions that must fail in its 'Run:' and 'Expect:' lines. A level's checkers may count the
+# cases that they must see in 'cover: NAME COUNT' lines, and every case that the level lists must be reached in
+# some run.
 BENCH_CHECK_DIR ?= $(BUILD)/bench_checks
-BENCH_CASES ?= $(wildcard tests/cases/bench_*.patch)
-BENCH_FILES = model/vcr_model.sv tb/vcr_tb.sv tb/vcr_assertions.sv
+BENCH_CASES ?= $(or $(LEVEL_BENCH_CASES),$(wildcard tests/cases/bench_*.patch))
+BENCH_FILES = model/vcr_model.sv tb/vcr_tb.sv tb/vcr_assertions.sv $(LEVEL_BENCH_FILES)
 BENCH_LIBRARY = model/fakeregfile_128x64.sv $(CELL_MODELS)
 BENCH_PERIOD_NS = 1.1111
+BENCH_COVERS = $(LEVEL_BENCH_COVERS)
 
 # $(call bench_run,rtl folder,plusargs,log)
 bench_run = $(call simulate,vcr_tb,$(1),$(BENCH_LIBRARY) $(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD_NS),$(3))
@@ -138,6 +141,12 @@ bench-assertions:
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$name: BENCH PASS"; \
 	  else echo "$$name: fails (exit $$status), see $$log"; grep -m 5 -E 'assertion|ERROR' $$log; failed=1; fi; \
 	done < $(BENCH_CHECK_DIR)/runs/plusargs.txt; \
+	for cover in $(BENCH_COVERS); do \
+	  reached=$$(awk -v cover=$$cover '$$(NF-2) == "cover:" && $$(NF-1) == cover && $$NF > 0 \
+	    { run = FILENAME; sub(".*/", "", run); sub("[.]log$$", "", run); printf " %s %s", run, $$NF }' \
+	    $(BENCH_CHECK_DIR)/runs/*.log); \
+	  if [ -n "$$reached" ]; then echo "cover $$cover:$$reached"; else echo "cover $$cover: never reached"; failed=1; fi; \
+	done; \
 	if [ $$failed -eq 0 ]; then echo "bench with assertions: PASS"; else echo "bench with assertions: FAIL"; exit 1; fi
 
 bench-assertions-fail:
