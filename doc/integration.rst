@@ -32,17 +32,26 @@ order, its positions are given in Pin positions of vcr_fast, and its port
 budgets, which keep their share of the shorter cycle, in Port budgets of
 vcr_fast. It is signed off by ``make signoff`` with the other three.
 
+A fifth design, the power-recovery level ``vcr_lp``, is laid out from
+synthesis on the updated kit in the outline of release 1.0 at 900 MHz, from
+RTL with clock gates on the per-slot state and zero flags on the epoch
+rows. Its ports, port budgets and cycle outcomes are those of release 1.0,
+its pins are on the same edges in the same order, and its positions are
+given in Pin positions of vcr_lp. It is signed off by ``make signoff`` with
+the other four.
+
 Views
 -----
 
 ``make handoff`` writes the views of the frozen design into
 ``build/vcr/handoff`` and those of the ECO into ``build/vcr_eco/handoff``,
 each from its own routed database, and those of the derivative into
-``build/vcr_compact/handoff``, and those of the speed grade into
-``build/vcr_fast/handoff``. The four folders hold the same files, except that
+``build/vcr_compact/handoff``, those of the speed grade into
+``build/vcr_fast/handoff`` and those of the power-recovery level into
+``build/vcr_lp/handoff``. The five folders hold the same files, except that
 the speed grade's functional constraints are ``vcr_fast_func.sdc``. The
-parasitics and timing reports of the ECO, the derivative and the speed grade
-are extracted with the updated kit's rules.
+parasitics and timing reports of the ECO, the derivative, the speed grade
+and the power-recovery level are extracted with the updated kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -1380,6 +1389,378 @@ above and to the positions below, and ``make signoff`` runs it on every
 build.
 
 .. pin order of vcr_lp, written by make pin-order
+
+Written from the placed DEF by ``make pin-order``, which runs ``scripts/pin_order.py``.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - North
+     - west to east
+     - M5
+     - 525
+     - 8.748
+     - 251.340
+   * - South
+     - west to east
+     - M5
+     - 91
+     - 153.324
+     - 170.604
+   * - West
+     - south to north
+     - M4
+     - 108
+     - 23.484
+     - 54.300
+   * - East
+     - south to north
+     - M4
+     - 81
+     - 8.172
+     - 69.612
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``rs_map[0:63]``
+     - 64
+     - 8.748
+     - 19.548
+   * - ``rs_map[64:127]``
+     - 64
+     - 37.452
+     - 48.300
+   * - ``rs_thread``
+     - 1
+     - 103.932
+     - 103.932
+   * - ``rs_valid``
+     - 1
+     - 104.364
+     - 104.364
+   * - ``rn_cfg_arch[0:1]``
+     - 2
+     - 104.844
+     - 105.276
+   * - ``rn_cfg_offer[0:3]``
+     - 4
+     - 105.756
+     - 107.148
+   * - ``rn_cfg_offer_valid[0:1]``
+     - 2
+     - 107.580
+     - 108.060
+   * - ``rn_pred_arch[0:2]``
+     - 3
+     - 108.540
+     - 109.452
+   * - ``rs_map[128:191]``
+     - 64
+     - 110.268
+     - 121.068
+   * - ``rs_map[192:255]``
+     - 64
+     - 138.972
+     - 149.820
+   * - ``rn_pred_arch[3:7]``
+     - 5
+     - 150.636
+     - 152.412
+   * - ``rn_pred_offer[0:13]``
+     - 14
+     - 152.844
+     - 158.604
+   * - ``rn_pred_offer_valid[0:1]``
+     - 2
+     - 159.084
+     - 159.516
+   * - ``rn_slot_offer[0:6]``
+     - 7
+     - 159.948
+     - 162.636
+   * - ``rn_slot_offer_valid[0:1]``
+     - 2
+     - 163.068
+     - 163.500
+   * - ``rn_vec_arch[0:19]``
+     - 20
+     - 163.980
+     - 172.428
+   * - ``rn_cfg_valid``
+     - 1
+     - 172.860
+     - 172.860
+   * - ``rn_ckpt``
+     - 1
+     - 173.292
+     - 173.292
+   * - ``rn_pred_valid[0:1]``
+     - 2
+     - 173.772
+     - 174.204
+   * - ``rn_thread``
+     - 1
+     - 174.636
+     - 174.636
+   * - ``rn_valid``
+     - 1
+     - 175.116
+     - 175.116
+   * - ``rn_ready[0:1]``
+     - 2
+     - 175.548
+     - 175.980
+   * - ``rn_vec_valid[0:5]``
+     - 6
+     - 176.412
+     - 178.668
+   * - ``rn_vec_arch[20:29]``
+     - 10
+     - 179.100
+     - 183.084
+   * - ``rn_vec_offer[0:47]``
+     - 48
+     - 183.564
+     - 204.444
+   * - ``rn_vec_offer_valid[0:5]``
+     - 6
+     - 204.924
+     - 207.132
+   * - ``rs_map[256:311]``
+     - 56
+     - 211.788
+     - 221.244
+   * - ``rs_map[368:375]``
+     - 8
+     - 221.388
+     - 222.588
+   * - ``rs_map[312:367]``
+     - 56
+     - 240.492
+     - 249.948
+   * - ``rs_map[376:383]``
+     - 8
+     - 250.140
+     - 251.340
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - ``br_ckpt[0:6]``
+     - 7
+     - 153.324
+     - 154.476
+   * - ``br_mispredict``
+     - 1
+     - 154.668
+     - 154.668
+   * - ``br_ready``
+     - 1
+     - 154.860
+     - 154.860
+   * - ``br_thread``
+     - 1
+     - 155.052
+     - 155.052
+   * - ``br_valid``
+     - 1
+     - 155.244
+     - 155.244
+   * - ``clk``
+     - 1
+     - 155.436
+     - 155.436
+   * - ``rst_n``
+     - 1
+     - 155.628
+     - 155.628
+   * - ``rob_cfg_id[0:3]``
+     - 4
+     - 155.820
+     - 156.396
+   * - ``rob_cfg_valid``
+     - 1
+     - 156.588
+     - 156.588
+   * - ``rob_pred_id[0:13]``
+     - 14
+     - 156.780
+     - 159.276
+   * - ``rob_pred_valid[0:1]``
+     - 2
+     - 159.468
+     - 159.660
+   * - ``rob_ready``
+     - 1
+     - 159.852
+     - 159.852
+   * - ``rob_thread``
+     - 1
+     - 160.044
+     - 160.044
+   * - ``rob_valid``
+     - 1
+     - 160.236
+     - 160.236
+   * - ``rob_vec_id[0:47]``
+     - 48
+     - 160.428
+     - 169.452
+   * - ``rob_vec_valid[0:5]``
+     - 6
+     - 169.644
+     - 170.604
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``s_axi_araddr[0:11]``
+     - 12
+     - 23.484
+     - 26.652
+   * - ``s_axi_arready``
+     - 1
+     - 26.940
+     - 26.940
+   * - ``s_axi_arvalid``
+     - 1
+     - 27.228
+     - 27.228
+   * - ``s_axi_awaddr[0:11]``
+     - 12
+     - 27.516
+     - 30.684
+   * - ``s_axi_awready``
+     - 1
+     - 30.972
+     - 30.972
+   * - ``s_axi_awvalid``
+     - 1
+     - 31.260
+     - 31.260
+   * - ``s_axi_bready``
+     - 1
+     - 31.548
+     - 31.548
+   * - ``s_axi_bresp[0:1]``
+     - 2
+     - 31.836
+     - 32.124
+   * - ``s_axi_bvalid``
+     - 1
+     - 32.412
+     - 32.412
+   * - ``s_axi_rdata[0:20]``
+     - 21
+     - 32.700
+     - 38.460
+   * - ``aclk``
+     - 1
+     - 38.748
+     - 38.748
+   * - ``aresetn``
+     - 1
+     - 39.036
+     - 39.036
+   * - ``s_axi_rdata[21:31]``
+     - 11
+     - 39.324
+     - 42.204
+   * - ``s_axi_rready``
+     - 1
+     - 42.492
+     - 42.492
+   * - ``s_axi_rresp[0:1]``
+     - 2
+     - 42.780
+     - 43.068
+   * - ``s_axi_rvalid``
+     - 1
+     - 43.356
+     - 43.356
+   * - ``s_axi_wdata[0:31]``
+     - 32
+     - 43.644
+     - 52.572
+   * - ``s_axi_wready``
+     - 1
+     - 52.860
+     - 52.860
+   * - ``s_axi_wstrb[0:3]``
+     - 4
+     - 53.148
+     - 54.012
+   * - ``s_axi_wvalid``
+     - 1
+     - 54.300
+     - 54.300
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From y (um)
+     - To y (um)
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 19
+     - 40
+     - 8.172
+     - 38.124
+   * - ``scan_en``
+     - 1
+     - 38.892
+     - 38.892
+   * - ``scan_in[k]``, ``scan_out[k]`` for k = 20 to 39
+     - 40
+     - 39.660
+     - 69.612
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First x (um)
+     - Last x (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 28
+     - 1.600
+     - 10.800
+     - 9.560
+     - 301.160
+     - 2.151 to 75.609
+   * - ``VSS``
+     - M9
+     - 29
+     - 1.600
+     - 10.800
+     - 4.160
+     - 306.560
+     - 2.151 to 75.609
 
 .. end of pin order of vcr_lp
 
