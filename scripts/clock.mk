@@ -36,3 +36,25 @@ clock-leaves-fails:
 	  fi; \
 	done; \
 	exit $$failed
+
+# hold buffers of a routed design, counted by the register or macro pin that each chain of them ends at
+HOLD_BUFFERS_DEF ?= $(BUILD)/final/$(DESIGN).def
+HOLD_BUFFERS_REPORT = $(BUILD)/reports/hold_buffers.txt
+export HOLD_BUFFERS_PATTERN ?= hold*
+HOLD_BUFFERS = openroad -no_init -exit -threads 1 scripts/hold_buffers.tcl
+.PHONY: hold-buffers hold-buffers-fails
+hold-buffers:
+	@mkdir -p $(dir $(HOLD_BUFFERS_REPORT))
+	@HOLD_BUFFERS_DEF=$(HOLD_BUFFERS_DEF) HOLD_BUFFERS_REPORT=$(HOLD_BUFFERS_REPORT) $(HOLD_BUFFERS) \
+	  > $(HOLD_BUFFERS_REPORT:.txt=.log) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error)' $(HOLD_BUFFERS_REPORT:.txt=.log); \
+	  if [ $$status -eq 0 ]; then cat $(HOLD_BUFFERS_REPORT); fi; exit $$status
+
+# the report must fail on a design that has no cell of the pattern
+hold-buffers-fails:
+	@mkdir -p $(BUILD)/tests/hold_buffers
+	@HOLD_BUFFERS_DEF=tests/cases/clock_without_registers.def HOLD_BUFFERS_REPORT=$(BUILD)/tests/hold_buffers/report.txt \
+	  $(HOLD_BUFFERS) > $(BUILD)/tests/hold_buffers/case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF 'no cell matches' $(BUILD)/tests/hold_buffers/case.log; then \
+	    echo "hold buffers on a design without them: fails as it must (exit $$status)"; \
+	  else echo "hold buffers on a design without them: exit $$status"; exit 1; fi
