@@ -182,9 +182,10 @@ $(eval $(call level_ci_steps,compact,vcr_compact))
 $(eval $(call level_ci_steps,fast,vcr_fast))
 $(eval $(call level_ci_steps,lp,vcr_lp))
 
-# the power-recovery level's own RTL with the bench's assertions and those on its new state
+# the power-recovery level's own RTL with the bench's assertions and those on its new state, and the duty of its
+# new clock gates on the workload run
 ci-lp-assertions:
-	$(MAKE) --no-print-directory LEVEL=vcr_lp BUILD=build/vcr_lp bench-assertions bench-assertions-fail
+	$(MAKE) --no-print-directory LEVEL=vcr_lp BUILD=build/vcr_lp bench-assertions bench-assertions-fail activity activity-fails
 
 clean:
 	rm -rf $(BUILD)

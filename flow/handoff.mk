@@ -122,7 +122,7 @@ COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-c
 FAST_SIGNOFF_STEPS = signoff-fast-command signoff-fast-verify signoff-fast-floorplan signoff-fast-targets \
   signoff-fast-pin-order signoff-fast-cells
 LP_SIGNOFF_STEPS = signoff-lp-command signoff-lp-verify signoff-lp-floorplan signoff-lp-targets signoff-lp-pin-order \
-  signoff-lp-cells signoff-lp-assertions
+  signoff-lp-cells signoff-lp-assertions signoff-lp-activity
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FAST_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
 signoff:
 	@if [ "$(BUILD)" != "build/$(DESIGN)" ]; then echo "signoff: $(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; fi
@@ -282,3 +282,7 @@ signoff-lp-cells:
 # the bench's assertions and those on the level's new state, on its own RTL, and their bad inputs
 signoff-lp-assertions:
 	$(LP_MAKE) bench-assertions bench-assertions-fail
+
+# the duty of the new clock gates and the skipped epoch accesses on the workload run, and their bad inputs
+signoff-lp-activity:
+	$(LP_MAKE) activity activity-fails

@@ -23,8 +23,22 @@ LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
 # The released cases run as they are on the files that the level shares with release 1.0, and as copies on its own.
 # bench_row_lost_pc1 is not carried over: its row, 102, lies in a group of 16 rows that no run takes a row from at
 # POOL = 96, so the group's gate never loads the stuck value and the row stays free.
+# The mutant of the V0 row finder that reads row 117 as taken in its first level has no case either: a macro
+# holds at most POOL rows and a candidate, so its lowest free row never lies above 97 and the damaged pair never
+# decides the finder's answer.
 LEVEL_BENCH_FILES = tb/vcr_lp_assertions.sv
 LEVEL_BENCH_CASES = tests/cases/bench_index_allocation.patch tests/cases/bench_index_restore_rows.patch \
   $(wildcard tests/cases/lp/*.patch)
 LEVEL_BENCH_COVERS = core_reset_traffic axi_reset_traffic youngest_mispredict back_to_back_checkpoints \
-  back_to_back_epoch_writes walk_after_write skipped_slices reuse_after_skip stale_slice_masked restore_six_cycles
+  back_to_back_epoch_writes walk_after_write skipped_slices reuse_after_skip stale_slice_masked restore_six_cycles \
+  resolve_during_allocation
+
+# activity
+# The enable duty of each group of new clock gates that the lever yields of the section Power recovery vcr_lp
+# assumed: the per-slot and row-group rates with the cycles in reset, and for the flag rows the 0.8949 epoch writes
+# a cycle spread over 96 rows. The workload's activity fails where a group's mean duty is above twice its figure,
+# at which the per-slot gates still yield 4.61 mW, and where an epoch macro skips no write or no read.
+LEVEL_ACTIVITY_CHECKS = --duty pool_slots=0.0442 --duty pointer_slots=0.0339 --duty row_groups=0.189 \
+  --duty flag_rows=0.00932 --duty-margin 2 --skips
+LEVEL_ACTIVITY_CASES = $(wildcard tests/cases/lp/activity/*.patch)
+POWER_DIR = $(BUILD)/power

@@ -11,7 +11,7 @@ POWER_BREAKDOWN = $(POWER_PYTHON) scripts/power_breakdown.py --cell-models $(CEL
 POWER_REPORT = $(POWER_DIR)/breakdown.txt
 REGISTER_TABLE = $(POWER_DIR)/registers.tsv
 
-.PHONY: power-breakdown power-breakdown-fails activity power-levers
+.PHONY: power-breakdown power-breakdown-fails activity activity-fails power-levers
 
 power-breakdown:
 	@mkdir -p $(POWER_DIR)
@@ -64,18 +64,47 @@ power-breakdown-fails:
 	fi; \
 	exit $$failed
 
-# the workload run of the bench with a counter bound into every macro wrapper, over the whole run as sign-off's
-# power takes it
+# the workload run of the bench with a counter bound into every macro wrapper, every clock gate and the epoch
+# store, over the whole run as sign-off's power takes it. A level may bound the duty of its gate groups and ask
+# for skipped epoch accesses in LEVEL_ACTIVITY_CHECKS.
 ACTIVITY_DIR = $(POWER_DIR)/activity
-ACTIVITY_FILES = $(BENCH_LIBRARY) $(RTL_FILES) model/vcr_model.sv tb/vcr_tb.sv tests/macro_activity.sv
+ACTIVITY_PROBE = model/vcr_model.sv tb/vcr_tb.sv tests/macro_activity.sv
 ACTIVITY_LOG = $(ACTIVITY_DIR)/sim.log
+ACTIVITY_COUNTERS = $(POWER_PYTHON) scripts/macro_activity.py $(LEVEL_ACTIVITY_CHECKS)
+
+# $(call activity_run,rtl folder,log)
+activity_run = $(call simulate,vcr_tb,$(1),$(BENCH_LIBRARY) $(addprefix $(1)/,$(RTL_FILES)) $(ACTIVITY_PROBE) \
+  +test=workload +period_ns=$(BENCH_PERIOD_NS),$(2))
 
 activity:
 	@rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
-	@$(call simulate,vcr_tb,.,$(ACTIVITY_FILES) +test=workload +period_ns=$(BENCH_PERIOD_NS),$(ACTIVITY_LOG)); status=$$?; \
+	@$(call activity_run,.,$(ACTIVITY_LOG)); status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ACTIVITY_LOG); then \
 	    echo "activity: FAIL, the workload run did not pass (exit $$status), see $(ACTIVITY_LOG)"; exit 1; fi
-	@$(POWER_PYTHON) scripts/macro_activity.py $(ACTIVITY_LOG)
+	@$(ACTIVITY_COUNTERS) $(ACTIVITY_LOG)
+
+# Each case damages a copy of the level's RTL in a way that costs only power: the workload run must still pass,
+# and the counters must fail with the line that the case's 'Expect:' names.
+ACTIVITY_CASES_DIR = $(POWER_DIR)/activity_cases
+activity-fails:
+	@if [ -z "$(LEVEL_ACTIVITY_CASES)" ] || [ -z "$(LEVEL_ACTIVITY_CHECKS)" ]; then \
+	  echo "activity-fails: FAIL, level $(LEVEL) lists no activity bound or damaged case"; exit 1; fi
+	@rm -rf $(ACTIVITY_CASES_DIR)
+	@failed=0; \
+	for case in $(LEVEL_ACTIVITY_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(ACTIVITY_CASES_DIR)/$$name; expect=$$(sed -n 's/^Expect: //p' $$case); \
+	  mkdir -p $$dir && cp --parents $(RTL_FILES) $$dir && patch -s -p1 -d $$dir < $$case \
+	    || { echo "$$name: the patch does not apply"; failed=1; continue; }; \
+	  $(call activity_run,$$dir,$$dir/sim.log); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the workload run did not pass (exit $$status), see $$dir/sim.log"; failed=1; continue; fi; \
+	  $(ACTIVITY_COUNTERS) $$dir/sim.log > $$dir/counters.txt 2>&1; status=$$?; \
+	  grep '^activity:' $$dir/counters.txt; \
+	  if [ -n "$$expect" ] && [ $$status -ne 0 ] && grep -qF "activity: FAIL, $$expect" $$dir/counters.txt; then \
+	    echo "$$name: the counters failed on '$$expect', as they must"; \
+	  else echo "$$name: not caught (exit $$status), see $$dir/counters.txt"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "activity checks: every case caught"; else echo "activity checks: FAIL"; exit 1; fi
 
 # the yield of each lever, from the breakdown and the counters of the workload run, against the level's goal
 POWER_LIMITS ?= signoff/vcr_lp.limits.toml

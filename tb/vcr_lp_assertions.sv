@@ -108,6 +108,12 @@ module vcr_epoch_store_lp_checks #(
     gated_reset: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $past(rst) === 1'b1 |-> zero[r] === $past(flag_next))
       else $error("assertion gated_reset: zero flags of row %0d are %b after reset", r, $sampled(zero[r]));
+
+    // A gate opened without a write loads the flags that they already hold, so only the power shows it.
+    flag_gate_enable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      g_flag[r].flag_enable === (rst === 1'b1 || write_enable && write_row == 7'(r)))
+      else $error("assertion flag_gate_enable: the flag gate of row %0d has enable %b at an epoch write %b of row %0d",
+                  r, $sampled(g_flag[r].flag_enable), $sampled(write_enable), $sampled(write_row));
   end
 
 endmodule
@@ -123,7 +129,8 @@ module vcr_ckpt_pool_lp_checks #(
   input logic [POOL-1:0][6:0] seq,
   input logic [POOL-1:0][6:0] older,
   input logic [POOL-1:0][6:0] younger,
-  input logic [POOL-1:0]      free
+  input logic [POOL-1:0]      free,
+  input logic [1:0][7:0]      count
 );
 
   typedef struct packed {
@@ -168,6 +175,12 @@ module vcr_ckpt_pool_lp_checks #(
       else $error("assertion gated_reset: pool slot %0d kept%s through reset", s, fields($sampled(held), $past(next)));
   end
 
+  // a slot is live from its allocation to its release, so the live slots are exactly those in the two age orders
+  live_slots_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !$isunknown(live) && $countones(live) == 32'(count[0]) + 32'(count[1]))
+    else $error("assertion live_slots_counted: %0d slots live, the threads hold %0d and %0d checkpoints",
+                $countones($sampled(live)), $sampled(count[0]), $sampled(count[1]));
+
 endmodule
 
 module vcr_ptr_table_lp_checks #(
@@ -178,7 +191,10 @@ module vcr_ptr_table_lp_checks #(
   input logic [POOL-1:0][5:0] wrote,
   input logic [POOL-1:0][5:0] shared,
   input logic [5:0][127:0]    free_rows,
-  input logic [5:0][127:0]    free_rows_next
+  input logic [5:0][127:0]    free_rows_next,
+  input logic [5:0][127:0]    returned,
+  input logic [5:0]           refill_present,
+  input logic [5:0][6:0]      refill_row
 );
 
   // per-slot row bits, next values named upward as in the pool
@@ -213,7 +229,95 @@ module vcr_ptr_table_lp_checks #(
         else $error("assertion gated_reset: map macro %0d rows %0d to %0d are free %h after reset, reset value %h",
                     k, 16 * g, 16 * g + 15, $sampled(free_rows[k][16*g +: 16]), $past(free_rows_next[k][16*g +: 16]));
     end
+
+    // The finder names the lowest free row in every cycle, refill or not, so that rows are used from the bottom
+    // and the row groups above the pool's need keep their gates shut. The scan below stands apart from the
+    // design's tree of picks.
+    logic [7:0] first_free;
+
+    always_comb begin
+      first_free = 8'd128;
+      for (int i = 127; i >= 0; i--) begin
+        if (returned[k][i] === 1'b1) begin
+          first_free = 8'(i);
+        end
+      end
+    end
+
+    map_row_first_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      refill_present[k] === (first_free != 8'd128) && (first_free == 8'd128 || refill_row[k] === first_free[6:0]))
+      else $error("assertion map_row_first_free: map macro %0d finds row %0d (found %b), its lowest free row is %0d",
+                  k, $sampled(refill_row[k]), $sampled(refill_present[k]), $sampled(first_free));
   end
+
+endmodule
+
+module vcr_lp_row_sharing_checks #(
+  parameter int POOL = 128
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic [POOL-1:0]      live,
+  input logic [POOL-1:0]      owner,
+  input logic [POOL-1:0][6:0] younger,
+  input logic [1:0][6:0]      tail,
+  input logic [POOL-1:0][5:0] wrote,
+  input logic [POOL-1:0][5:0] shared
+);
+
+  // A live slot's younger neighbour shares the rows of the slices that it did not write, and the youngest live
+  // slot of a thread shares none, also after a walk has taken its younger neighbours.
+  logic [POOL-1:0] youngest;
+  logic [POOL-1:0] younger_differs;
+  logic [POOL-1:0] youngest_differs;
+  int              younger_slot;
+  int              youngest_slot;
+
+  always_comb begin
+    younger_slot = -1;
+    youngest_slot = -1;
+    for (int s = POOL - 1; s >= 0; s--) begin
+      youngest[s] = live[s] === 1'b1 && tail[owner[s]] === 7'(s);
+      younger_differs[s] = 1'b0;
+      youngest_differs[s] = youngest[s] && shared[s] !== 6'd0;
+      if (live[s] === 1'b1 && !youngest[s]) begin
+        younger_differs[s] = !(!$isunknown(younger[s]) && 32'(younger[s]) < POOL && live[younger[s]] === 1'b1
+                               && shared[s] === ~wrote[younger[s]]);
+      end
+      if (younger_differs[s]) begin
+        younger_slot = s;
+      end
+      if (youngest_differs[s]) begin
+        youngest_slot = s;
+      end
+    end
+  end
+
+  // what the messages print, held to a slot in range
+  logic [5:0] younger_slot_shared;
+  logic [6:0] younger_slot_neighbour;
+  logic [5:0] neighbour_wrote;
+  logic [5:0] youngest_slot_shared;
+  logic       youngest_slot_owner;
+
+  always_comb begin
+    younger_slot_shared = younger_slot < 0 ? 6'd0 : shared[younger_slot];
+    younger_slot_neighbour = younger_slot < 0 ? 7'd0 : younger[younger_slot];
+    neighbour_wrote = 32'(younger_slot_neighbour) < POOL ? wrote[younger_slot_neighbour] : 6'bx;
+    youngest_slot_shared = youngest_slot < 0 ? 6'd0 : shared[youngest_slot];
+    youngest_slot_owner = youngest_slot < 0 ? 1'b0 : owner[youngest_slot];
+  end
+
+  shared_rows_younger: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    younger_differs == '0)
+    else $error("assertion shared_rows_younger: slot %0d shares rows %b with its younger neighbour %0d, which wrote %b",
+                $sampled(younger_slot), $sampled(younger_slot_shared), $sampled(younger_slot_neighbour),
+                $sampled(neighbour_wrote));
+
+  shared_rows_youngest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    youngest_differs == '0)
+    else $error("assertion shared_rows_youngest: slot %0d, the youngest of thread %0d, shares rows %b",
+                $sampled(youngest_slot), $sampled(youngest_slot_owner), $sampled(youngest_slot_shared));
 
 endmodule
 
@@ -232,6 +336,12 @@ module vcr_lp_covers #(
   input logic                 alloc,
   input logic                 alloc_thread,
   input logic [6:0]           alloc_slot,
+  input logic                 resolve_valid,
+  input logic [6:0]           resolve_slot,
+  input logic                 release_valid,
+  input logic [6:0]           release_slot,
+  input logic                 pop_valid,
+  input logic [6:0]           pop_slot,
   input logic                 mispredict_legal,
   input logic                 mispredict_thread,
   input logic [6:0]           mispredict_slot,
@@ -255,6 +365,7 @@ module vcr_lp_covers #(
   int reuse_after_skip = 0;
   int stale_slice_masked = 0;
   int restore_six_cycles = 0;
+  int resolve_during_allocation = 0;
 
   logic            running;
   logic            read;
@@ -306,6 +417,17 @@ module vcr_lp_covers #(
     end
   end
 
+  // a slot gate opened by a resolution or a release while another slot is allocated
+  always_ff @(posedge clk) begin
+    if (running && alloc === 1'b1) begin
+      if ((resolve_valid === 1'b1 && resolve_slot != alloc_slot)
+          || (release_valid === 1'b1 && release_slot != alloc_slot)
+          || (pop_valid === 1'b1 && pop_slot != alloc_slot)) begin
+        resolve_during_allocation <= resolve_during_allocation + 1;
+      end
+    end
+  end
+
   // epoch writes and walk reads
   always_ff @(posedge clk) begin
     if (running) begin
@@ -348,6 +470,7 @@ module vcr_lp_covers #(
     $display("lp cover: reuse_after_skip %0d", reuse_after_skip);
     $display("lp cover: stale_slice_masked %0d", stale_slice_masked);
     $display("lp cover: restore_six_cycles %0d", restore_six_cycles);
+    $display("lp cover: resolve_during_allocation %0d", resolve_during_allocation);
   end
 
 endmodule
@@ -384,7 +507,8 @@ bind vcr_ckpt_pool vcr_ckpt_pool_lp_checks #(
   .seq      (seq_q),
   .older    (older_q),
   .younger  (younger_q),
-  .free     (free_q)
+  .free     (free_q),
+  .count    (count_q)
 );
 
 bind vcr_ptr_table vcr_ptr_table_lp_checks #(
@@ -397,7 +521,26 @@ bind vcr_ptr_table vcr_ptr_table_lp_checks #(
   .free_rows      ({g_rows[5].free_row_q, g_rows[4].free_row_q, g_rows[3].free_row_q,
                     g_rows[2].free_row_q, g_rows[1].free_row_q, g_rows[0].free_row_q}),
   .free_rows_next ({g_rows[5].free_row_next, g_rows[4].free_row_next, g_rows[3].free_row_next,
-                    g_rows[2].free_row_next, g_rows[1].free_row_next, g_rows[0].free_row_next})
+                    g_rows[2].free_row_next, g_rows[1].free_row_next, g_rows[0].free_row_next}),
+  .returned       ({g_rows[5].returned, g_rows[4].returned, g_rows[3].returned,
+                    g_rows[2].returned, g_rows[1].returned, g_rows[0].returned}),
+  .refill_present ({g_rows[5].refill_present, g_rows[4].refill_present, g_rows[3].refill_present,
+                    g_rows[2].refill_present, g_rows[1].refill_present, g_rows[0].refill_present}),
+  .refill_row     ({g_rows[5].refill_row, g_rows[4].refill_row, g_rows[3].refill_row,
+                    g_rows[2].refill_row, g_rows[1].refill_row, g_rows[0].refill_row})
+);
+
+bind vcr vcr_lp_row_sharing_checks #(
+  .POOL (POOL)
+) u_lp_row_sharing_checks (
+  .clk     (clk),
+  .rst     (rst),
+  .live    (u_ckpt_pool.live_q),
+  .owner   (u_ckpt_pool.owner_q),
+  .younger (u_ckpt_pool.younger_q),
+  .tail    (u_ckpt_pool.tail),
+  .wrote   (u_ptr_table.wrote_q),
+  .shared  (u_ptr_table.shared_q)
 );
 
 bind vcr vcr_lp_covers #(
@@ -415,6 +558,12 @@ bind vcr vcr_lp_covers #(
   .alloc             (u_ckpt_pool.alloc),
   .alloc_thread      (u_ckpt_pool.req_thread),
   .alloc_slot        (u_ckpt_pool.req_slot),
+  .resolve_valid     (u_ckpt_pool.br_valid),
+  .resolve_slot      (u_ckpt_pool.slot),
+  .release_valid     (u_ckpt_pool.release_valid),
+  .release_slot      (u_ckpt_pool.release_slot),
+  .pop_valid         (u_ckpt_pool.pop_valid),
+  .pop_slot          (u_ckpt_pool.pop_slot),
   .mispredict_legal  (u_ckpt_pool.mispredict_legal),
   .mispredict_thread (u_ckpt_pool.br_thread),
   .mispredict_slot   (u_ckpt_pool.slot),

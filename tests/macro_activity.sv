@@ -69,3 +69,89 @@ bind vcr_sram_1r1w_128x64 vcr_macro_activity u_activity (
   .write_data   (write_data),
   .read_data    (read_data)
 );
+
+module vcr_gate_activity (
+  input logic clk,
+  input logic enable
+);
+
+  longint cycles = 0;
+  longint unknown_cycles = 0;
+  longint enabled_cycles = 0;
+
+  // the functional enable, reset included, as the gate latches it
+  always @(posedge clk) begin
+    cycles++;
+    if ($isunknown(enable)) begin
+      unknown_cycles++;
+    end else if (enable) begin
+      enabled_cycles++;
+    end
+  end
+
+  final begin
+    $display("gate activity %m cycles %0d unknown %0d enabled %0d", cycles, unknown_cycles, enabled_cycles);
+  end
+
+endmodule
+
+bind vcr_clock_gate vcr_gate_activity u_duty (
+  .clk    (clk),
+  .enable (enable)
+);
+
+module vcr_epoch_activity (
+  input logic       clk,
+  input logic       rst,
+  input logic       write_enable,
+  input logic       walk_valid,
+  input logic       walk_acc,
+  input logic [5:0] macro_write,
+  input logic [5:0] macro_read
+);
+
+  longint writes [6] = '{default: 0};
+  longint skipped_writes [6] = '{default: 0};
+  longint reads [6] = '{default: 0};
+  longint skipped_reads [6] = '{default: 0};
+
+  // epoch writes and walk reads that each macro was asked for, against its own enables
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      for (int k = 0; k < 6; k++) begin
+        if (write_enable === 1'b1) begin
+          writes[k]++;
+          if (macro_write[k] === 1'b0) begin
+            skipped_writes[k]++;
+          end
+        end
+        if (walk_valid === 1'b1 && walk_acc === 1'b0) begin
+          reads[k]++;
+          if (macro_read[k] === 1'b0) begin
+            skipped_reads[k]++;
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    for (int k = 0; k < 6; k++) begin
+      $display("epoch activity %m macro %0d writes %0d skipped_writes %0d reads %0d skipped_reads %0d",
+               k, writes[k], skipped_writes[k], reads[k], skipped_reads[k]);
+    end
+  end
+
+endmodule
+
+bind vcr_epoch_store vcr_epoch_activity u_skips (
+  .clk          (clk),
+  .rst          (rst),
+  .write_enable (write_enable_q),
+  .walk_valid   (walk_valid),
+  .walk_acc     (walk_acc),
+  .macro_write  ({g_macro[5].u_sram.write_enable, g_macro[4].u_sram.write_enable, g_macro[3].u_sram.write_enable,
+                  g_macro[2].u_sram.write_enable, g_macro[1].u_sram.write_enable, g_macro[0].u_sram.write_enable}),
+  .macro_read   ({g_macro[5].u_sram.read_enable, g_macro[4].u_sram.read_enable, g_macro[3].u_sram.read_enable,
+                  g_macro[2].u_sram.read_enable, g_macro[1].u_sram.read_enable, g_macro[0].u_sram.read_enable})
+);
