@@ -58,3 +58,24 @@ hold-buffers-fails:
 	  if [ $$status -ne 0 ] && grep -qF 'no cell matches' $(BUILD)/tests/hold_buffers/case.log; then \
 	    echo "hold buffers on a design without them: fails as it must (exit $$status)"; \
 	  else echo "hold buffers on a design without them: exit $$status"; exit 1; fi
+
+# registers of a routed design behind a clock gate or clocked from the port, by unit
+GATED_REGISTERS_DEF ?= $(BUILD)/final/$(DESIGN).def
+GATED_REGISTERS_REPORT = $(BUILD)/reports/gated_registers.txt
+GATED_REGISTERS = openroad -no_init -exit -threads 1 scripts/gated_registers.tcl
+.PHONY: gated-registers gated-registers-fails
+gated-registers:
+	@mkdir -p $(dir $(GATED_REGISTERS_REPORT))
+	@GATED_REGISTERS_DEF=$(GATED_REGISTERS_DEF) GATED_REGISTERS_REPORT=$(GATED_REGISTERS_REPORT) $(GATED_REGISTERS) \
+	  > $(GATED_REGISTERS_REPORT:.txt=.log) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error)' $(GATED_REGISTERS_REPORT:.txt=.log); \
+	  if [ $$status -eq 0 ]; then cat $(GATED_REGISTERS_REPORT); fi; exit $$status
+
+# the count must fail on a design whose registers hang on no clock
+gated-registers-fails:
+	@mkdir -p $(BUILD)/tests/gated_registers
+	@GATED_REGISTERS_DEF=tests/cases/clock_without_registers.def GATED_REGISTERS_REPORT=$(BUILD)/tests/gated_registers/report.txt \
+	  $(GATED_REGISTERS) > $(BUILD)/tests/gated_registers/case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF 'FAIL' $(BUILD)/tests/gated_registers/case.log; then \
+	    echo "gated registers on a design without them: fails as it must (exit $$status)"; \
+	  else echo "gated registers on a design without them: exit $$status"; exit 1; fi
