@@ -28,6 +28,7 @@ GROUPS = [
     ("Ports", [("rename_ready", "rn_ inputs to rn_ready"), ("branch_input", "from br_ inputs"),
                ("rob_input", "from rob_ inputs")]),
     ("Clock crossings", [("core_to_bus", "clk to aclk"), ("bus_to_core", "aclk to clk")]),
+    ("Clock gates", [("gate_enable", "into the enables of the clock gates")]),
 ]
 TITLES = {name: title for _, members in GROUPS for name, title in members}
 TOLERANCE_PS = 0.1

@@ -13,11 +13,13 @@ export RENAME_INPUTS ?= rn_valid rn_thread rn_ckpt rn_vec_valid* rn_vec_arch* rn
 export RENAME_READY ?= rn_ready*
 export BRANCH_INPUTS ?= br_valid br_thread br_ckpt* br_mispredict
 export ROB_INPUTS ?= rob_valid rob_thread rob_vec_valid* rob_vec_id* rob_pred_valid* rob_pred_id* rob_cfg_valid rob_cfg_id*
+export CLOCK_GATE_CELLS ?= ICG*
 export CORE_CLOCK ?= clk
 export BUS_CLOCK ?= aclk
 export PATHS_COUNT ?= 5
 export PATHS_HOLD_COUNT ?= 10
-PATH_GROUPS = restore_read restore_output free_list sram_read sram_write rename_ready branch_input rob_input core_to_bus bus_to_core
+PATH_GROUPS = restore_read restore_output free_list sram_read sram_write rename_ready branch_input rob_input core_to_bus bus_to_core \
+  gate_enable
 
 # sign-off times the clock gates from its own copy of the sequential libraries, so that copy is taken where it exists
 signoff_libs = $(foreach lib,$(call vt_libs,$(VT_LIST),$(1)) $(MACRO_SLOW_LIB_FILES),$(firstword $(wildcard $(SIGNOFF_OUT)/liberty$(lib)) $(lib)))

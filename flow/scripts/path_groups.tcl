@@ -43,6 +43,8 @@ proc objects {kind pattern} {
 # start at registers, because in func the scan inputs reach the scan pins of the aclk flops too.
 set macros [get_cells -quiet -filter "ref_name == $::env(MACRO_MASTER)" *]
 if {![llength $macros]} { fail "no instance of $::env(MACRO_MASTER)" }
+set gates [get_cells -quiet -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)" *]
+if {![llength $gates]} { fail "cells $::env(CLOCK_GATE_CELLS) match nothing" }
 set groups [dict create \
   restore_read [list -from [objects cells $::env(RESTORE_READ_REGISTERS)] -to [objects cells $::env(RESTORE_OUTPUT_REGISTERS)]] \
   restore_output [list -to [objects ports $::env(RESTORE_PORTS)]] \
@@ -53,7 +55,8 @@ set groups [dict create \
   branch_input [list -from [objects ports $::env(BRANCH_INPUTS)]] \
   rob_input [list -from [objects ports $::env(ROB_INPUTS)]] \
   core_to_bus [list -from [all_registers -clock [objects clocks $::env(CORE_CLOCK)]] -to [objects clocks $::env(BUS_CLOCK)]] \
-  bus_to_core [list -from [all_registers -clock [objects clocks $::env(BUS_CLOCK)]] -to [objects clocks $::env(CORE_CLOCK)]]]
+  bus_to_core [list -from [all_registers -clock [objects clocks $::env(BUS_CLOCK)]] -to [objects clocks $::env(CORE_CLOCK)]] \
+  gate_enable [list -to [get_pins -of_objects $gates -filter "name == ENA"]]]
 
 # every path kept for the tables, with the load of each net it drives
 set paths [open $out/paths.tsv w]
