@@ -1555,26 +1555,30 @@ at reset. ``scan_en`` opens every gate in ``shift``. The next value of each
 gated register is held in its own signal, so that an assertion can hold every
 gated register to the value that it would have taken ungated.
 
-Every event that opens a slot gate is decoded from registers, never from a
-port: an allocation from the request registers and the slot offer, a
-resolution from the registered branch inputs, a release from the head of the
-thread through the resolved bit of that slot, a walk pop from the walk state
-and the tail, and the younger link from the tail. The gate's enable is due
-earlier than the D pin that it replaces. Its setup at SS is 55 to 67 ps
-against 24 to 36 ps for a scan flop, and its clock arrives ahead of its
-registers' by the gate and any buffer behind it, 60 to 80 ps, so an enable
-has about 100 ps less than the register input had. With the 33 ps
-uncertainty, a cone into a gate enable has about 1111 - 33 - 80 - 67 = 931
-ps, 885 ps after the 5% derate. The deepest are the release (a 96-to-1
+A resolution opens a slot gate from the registered branch inputs, a release
+from the head of the thread through the resolved bit of that slot, a walk
+pop from the walk state and the tail, and the younger link from the tail.
+The allocation in the pool is decoded in the cycle in which rename presents
+its group, so a rename input reaches the pool's slot gates through the
+acceptance of the group. The gate's enable is due earlier than the D pin
+that it replaces. Its setup at SS is 55 to 67 ps against 24 to 36 ps for a
+scan flop, and its clock arrives ahead of its registers' by the gate and any
+buffer behind it, 60 to 100 ps, so an enable has about 100 ps less than the
+register input had. With the 33 ps uncertainty, a cone from a register into
+a gate enable has about 1111 - 33 - 80 - 67 = 931 ps, 885 ps after the 5%
+derate, and a cone from a rename input 445 ps less, about 460 ps after the
+derate. The deepest are the release (a 96-to-1
 select of the resolved bit at the head, the thread choice, then a 96-way
 decode) and the pop in the pointer table, which selects the older neighbour
 of the popped slot before its decode. Where a cone misses, the enable is
 widened to a superset decoded from registered slot numbers alone, and the
 field's own load condition keeps the state exact. The resolution term
 already opens a slot's gate for every branch report that names the slot,
-legal or not, so that the resolution checks stay off the enable. The gates'
-enable pins are read as a group of their own in the worst paths of each
-layout.
+legal or not, so that the resolution checks stay off the enable. The gates' enable pins are read as a group of their own in the worst paths
+of each layout. In the first layout (run r18) the worst of them is the
+rename input ``rn_ckpt`` into a pool slot's gate, at +79.7 ps at SS, with 351
+ps of cells and the gate's clock 131 ps ahead of the mean register arrival,
+and no register cone into a gate comes near it.
 
 Layout, hold and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -189,3 +189,13 @@ without the macros.
      - not run
      - as r15
      - ``r17-eco-power.rst``
+   * - r18
+     - 8c5b3a3 (layout), 9a52759 (sign-off)
+     - ``vcr_lp`` to GDS, whole sign-off, SIGNOFF PASS at 72.1 mW
+     - +37.5 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +7.8 (sign-off, func FF)
+     - 8 edges over the adjusted capacity, all with free tracks
+     - 0 beyond the stock markers
+     - 9,955
+     - ``r18-lp-signoff.rst``
