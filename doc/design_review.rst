@@ -447,7 +447,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        of the ECO before it is built.
      - Power breakdown of the ECO (``make power-breakdown``, ``make
        power-levers``) and sign-off's ``power_mw`` of each ``vcr_lp`` attempt
-     - breakdown done, 9.9 mW from the three levers built (r17); level open
+     - passed, 72.1 mW at sign-off against the goal of 77.0 mW (r18), with
+       the breakdown of r17
    * - P2
      - Slot p's epoch closes at its thread's next checkpoint in cycle X, its
        flags are known in X+1 and the macro write lands at the end of X+2,
@@ -463,7 +464,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        domain, a mispredict on the youngest checkpoint, slot reuse after a
        skipped write, back-to-back checkpoints and a walk one cycle after a
        write
-     - open
+     - passed, the locked bench at sign-off and every listed case reached
+       by the level's assertions (r18)
    * - P3
      - Synthesis, the equivalence check, the four-state run and the
        assertion runs took their RTL files from ``design.json``, so the
@@ -476,7 +478,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        that it starts. ``design.json`` is unchanged.
      - The ``record`` check of the four released levels in the same ``make
        signoff``, and the equivalence of the level's netlist with its own RTL
-     - open
+     - equivalence passed (r18); the ``record`` check of the released
+       levels runs in the release run
    * - P4
      - The speed grade's leaf bound cost 365 clock buffers, which switch in
        every cycle, to remove hold buffers that switch with their data, and
@@ -487,7 +490,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        bound is kept only where it removes hold buffers on busy paths, and
        Vt recovery is not counted as a power lever.
      - ``clock_power_mw`` of each ``vcr_lp`` attempt in its record
-     - open
+     - passed, ``clock_power_mw`` 5.80 mW against 5.58 mW in the ECO, no
+       leaf bound (r18)
    * - L1
      - The plan had the rename and branch inputs reach the new slot gates,
        but every slot event is decoded from registers. The real new
@@ -506,7 +510,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        ps after the derate, which the plan now states as well.
      - Worst paths by group, with the gates' enable pins as a group, at
        global route and at sign-off, and sign-off's setup at SS
-     - open
+     - passed, +79.7 ps from ``rn_ckpt`` into a pool slot's gate at SS,
+       the worst gate enable (r18)
    * - L2
      - The yields left out the charge of the 336 new gates' clock pins (2.19
        fF each, about 0.4 mW with wires and buffers) and their enable logic,
@@ -519,7 +524,8 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        the hold buffers by the group that they serve.
      - ``clock_power_mw``, sign-off's slew check and the hold buffers of
        each attempt
-     - open
+     - passed, ``clock_power_mw`` 5.80 mW, clock slew 34.8 ps at TT, 1,901
+       hold buffers counted by group (r18)
    * - L3
      - The yield charged every gated register the shared next-value bus, as
        if the hold multiplexers could go. Under one gate per slot they must
@@ -532,7 +538,7 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
      - The assertion that every gated register equals its ungated next
        value, with a cover of a resolution in the cycle of another slot's
        allocation
-     - open
+     - passed, the cover reached in 11 of 12 runs (r18)
    * - L4
      - The release 1.0 pool has no ``scan_en`` port, and the plan said that
        the top only passes ``POOL``, so the pool's gates would have no test
@@ -541,7 +547,7 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
      - minor
      - The top also passes ``scan_en`` to the pool.
      - Scan shift simulation of the level's netlist through every chain
-     - open
+     - passed, 40 chains shifted in the hand-off netlist (r18)
    * - L5
      - Twelve of the fifteen cases that show the locked assertions firing
        patch the released pool or pointer table, so on the level's RTL they
@@ -551,7 +557,9 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
      - The cases whose damaged code still stands in the level's files are
        carried over to them, and the others are listed.
      - ``make LEVEL=vcr_lp bench-assertions-fail``
-     - open
+     - passed, 11 cases carried over and 2 run as they are, one case
+       (``bench_row_lost_pc1``) listed as not reachable at ``POOL`` = 96
+       (r18)
    * - L6
      - A fault that costs only power passes every functional check: a read
        enable left without the flag, or a slot enable decoded without its
@@ -562,4 +570,5 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        and fails outside a margin of the rates that the yields assumed.
      - ``make LEVEL=vcr_lp bench-assertions`` and ``make LEVEL=vcr_lp
        activity``
-     - open
+     - passed, the duty of every group within its bound and both damaged
+       copies caught (r18)
