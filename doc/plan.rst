@@ -1393,16 +1393,18 @@ goal is ``power_mw`` at most 77.0 mW at sign-off, 4.05 mW (5%) below the
 81.05 mW of the kit-update ECO. The interface, the outcome of every cycle at
 every port and the six-cycle restore do not change.
 
-The released levels rebuild as they are, so the changed units are new files under ``rtl/lp`` that keep their module names: ``vcr_ckpt_pool``,
+The released levels rebuild as they are, so the changed units are new files
+under ``rtl/lp`` that keep their module names: ``vcr_ckpt_pool``,
 ``vcr_ptr_table``, ``vcr_epoch_store`` and the top ``vcr``. The top passes
 ``POOL`` to the epoch store and ``scan_en`` to the pool, whose new clock
-gates need their test enable, and is otherwise that of release 1.0. ``designs/vcr_lp.json`` lists the level's
-files and has no defines. The level's make include ``flow/vcr_lp.mk``, which
-``LEVEL=vcr_lp`` selects, names that file, and the RTL file list of every
-step (synthesis, the equivalence check, the four-state run and the assertion
-runs) is read from it. ``design.json`` is not touched. The list is never
-taken from the environment, because a make of one level exports its own list
-to the makes that it starts.
+gates need their test enable, and is otherwise that of release 1.0.
+``designs/vcr_lp.json`` lists the level's files and has no defines. The
+level's make include ``flow/vcr_lp.mk``, which ``LEVEL=vcr_lp`` selects,
+names that file, and the RTL file list of every step (synthesis, the
+equivalence check, the four-state run and the assertion runs) is read from
+it. ``design.json`` is not touched. The list is never taken from the
+environment, because a make of one level exports its own list to the makes
+that it starts.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1494,15 +1496,15 @@ The first three are built. Together they are worth about 9.9 mW. The table
 leaves out the charge of the 336 new gates' clock pins, 2.19 fF each against
 0.48 fF for a scan flop, which the tree drives in every cycle (about 0.4 mW
 with their wires and buffers), and their enable logic (about 0.05 mW). It
-also charges each gated register the shared next-value bus on its D pin
-(0.40 mW), which the gated registers do not see, because every field keeps
-its own load condition behind the slot's gate. The level is therefore
-expected at about 71.6 mW, 5.4 mW inside the goal. With the per-slot gates
-at their low bound of 3.54 mW, the skipped writes alone and the gates' own
-cost, it comes to about 74.5 mW, so the goal holds without the skipped
-reads. The three
-layouts of this RTL at 900 MHz took 80.7, 81.05 and 81.0 mW, so the flow is
-not counted on.
+also charges each gated register the shared next-value bus on its D pin (0.40
+mW), which the gated registers do not see, because every field keeps its own
+load condition behind the slot's gate. The level is therefore expected at
+about 71.6 mW, 5.4 mW inside the goal. With the per-slot gates at their low
+bound of 3.54 mW, the skipped writes alone and the gates' own cost, it comes
+to about 74.5 mW, so the goal holds without the skipped reads. The three
+layouts of the released RTL at 900 MHz took 80.7, 81.05 and 81.0 mW, so the
+flow is not counted on. The first layout of the level (run r18) signed off at
+72.1 mW with the three levers and no change of the tree.
 
 Zero flags and skipped epoch writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
