@@ -199,3 +199,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,955
      - ``r18-lp-signoff.rst``
+   * - r19
+     - c38b975
+     - release 1.3, five designs, SIGNOFF PASS with the release bars
+     - +64.4 (frozen), +55.9 (ECO), +22.9 (derivative), +13.7 (speed grade), +37.5 (power recovery)
+     - 0
+     - +10.6 (frozen), +10.4 (ECO), +10.8 (derivative), +7.6 (speed grade), +7.8 (power recovery)
+     - as r06, r07, r11, r14 and r18
+     - 0 beyond the stock markers
+     - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade), 9,955 (power recovery)
+     - ``r19-release.rst``
