@@ -209,3 +209,13 @@ without the macros.
      - 0 beyond the stock markers
      - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade), 9,955 (power recovery)
      - ``r19-release.rst``
+   * - r20
+     - layouts of 0c9aff7 (as c38b975)
+     - drc draws by seed on the frozen design and the ECO
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 beyond the stock markers in 230 of 256 windows of each
+     - as r19
+     - ``r20-drc-coverage.rst``
