@@ -501,7 +501,7 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
        that they replace: 55 to 67 ps of gate setup and a clock 60 to 80 ps
        ahead of the registers.
      - moderate
-          - The plan names these cones and their budget of about 885 ps after the
+     - The plan names these cones and their budget of about 885 ps after the
        derate, and widens an enable that misses to a superset decoded from
        registered slot numbers, with each field's load condition keeping the
        state exact. The case itself was wrong in one point: the pool decodes

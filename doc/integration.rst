@@ -1876,3 +1876,5 @@ constraints ``vcr_fast_func.sdc`` derive every delay from the period.
      -
 
 The drivers, loads and the ``shift`` mode are those of the table above.
+The ``aresetn`` budget is half of ``aclk``, where release 1.0 gives it half
+the core period, and the port feeds only its reset synchronizer.

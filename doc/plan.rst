@@ -1715,7 +1715,10 @@ finds a row that is free and held by no checkpoint, that each map macro
 keeps at least 31 free rows, that every row is free, a candidate or held,
 that every slot index read from a 96-entry array stays below ``POOL``, and
 that an epoch is never written to a slot released in the same cycle. Each
-assertion is shown firing on a patched copy of the RTL.
+assertion is shown firing on a patched copy of the RTL. The eight mutants
+that survive sign-off's draw within its bars are each covered by one of
+these assertions, which fires on the mutant's state
+(``make bench-assertions-fail``).
 
 The project's own scripts cover what the sign-off command does not. They are
 the bench with these assertions, a scan shift simulation through every

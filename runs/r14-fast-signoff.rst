@@ -219,7 +219,8 @@ them, the epoch write data fell from 303 to 98 buffers and the restore
 registers from 250 to 15, while the map write data rose from 178 to 194.
 The largest groups now are ``u_map_store.write_data_q`` (194),
 ``u_epoch_store.merge_set_q`` (143) and the scan inputs of the pointer-table
-rows (112). The bound cost 365 clock buffers.
+rows (112). Most of them lie between registers behind different clock
+gates. The bound cost 365 clock buffers.
 
 Not done
 --------

@@ -216,6 +216,9 @@ netlist with the level's RTL passed in 22 s.
 Not checked or weak
 -------------------
 
+- The macro clocks lead their feeding flops by 18.3 to 46.8 ps in the
+  flow's report, outside the planned 20 to 30 ps, with hold and setup at
+  the macros met.
 - The power was taken on the routed layout only, since the power check
   needs extracted wires. At global route the attempt was judged by timing and
   congestion.

@@ -102,7 +102,10 @@ frozen design, the bench with both assertion files and every listed case,
 the damaged-RTL cases, and the activity check of its new clock gates with
 its two damaged copies. The ``rtl`` check rests on 20,000 random cycles for
 65, 65, 64, 63 and 63 compare points of the five levels, all in the
-free-count pipelines.
+free-count pipelines. That number has varied between runs and levels: 64
+in r05, 65 in r06, r07, r08 and r12 for the frozen design and the ECO, 64
+for the derivative in r11 and r12, 65, 65, 64 and 63 for the four levels
+of r15, and 63 of 44,925 for the power-recovery level in r18.
 
 CI
 --
