@@ -131,12 +131,40 @@ check-floorplan-fails: $(PLACED_DEF)
 	    || { echo "the floorplan check missed the moved pin"; exit 1; }; \
 	  echo "the floorplan check failed on the damaged design, as it must"
 
+# every document that git tracks, or those named in DOCS_FILES, parses without a warning and finds its pictures
+DOCS_DIR = build/docs
+DOCS_FILES ?=
+.PHONY: docs-check docs-check-fails
+docs-check:
+	python3 scripts/docs_check.py $(DOCS_FILES)
+
+# the check must fail on a list-table with one misindented cell, a cell broken to column 0 and a missing picture
+DOCS_CASES = tests/cases/docs
+docs-check-fails:
+	@mkdir -p $(DOCS_DIR)
+	@for copy in list_table_cell table_cell_break missing_image; do \
+	  python3 scripts/docs_check.py $(DOCS_CASES)/$$copy.rst > $(DOCS_DIR)/$$copy.log 2>&1; status=$$?; \
+	  cat $(DOCS_DIR)/$$copy.log; \
+	  if [ $$status -eq 0 ]; then echo "the docs check passed the $$copy copy"; exit 1; fi; \
+	done; \
+	grep -qF 'list_table_cell.rst:4: ERROR Error parsing content block for the "list-table" directive' \
+	  $(DOCS_DIR)/list_table_cell.log || { echo "the docs check missed the misindented cell"; exit 1; }; \
+	grep -qF 'table_cell_break.rst:19: WARNING Explicit markup ends without a blank line' \
+	  $(DOCS_DIR)/table_cell_break.log || { echo "the docs check missed the broken cell"; exit 1; }; \
+	grep -qF 'missing_image.rst:7: ERROR image runs/r06-overview.png not found' \
+	  $(DOCS_DIR)/missing_image.log || { echo "the docs check missed the missing picture"; exit 1; }; \
+	echo "the docs check failed on all three damaged copies, as it must"
+
+.PHONY: signoff-docs
+signoff-docs:
+	$(MAKE) --no-print-directory docs-check docs-check-fails
+
 # landing checks, in order, stopping at the first failure
 CI_THREADS ?= 12
 CI_SIGNOFF_DIR ?= build/signoff
 CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails \
   ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan \
-  ci-lp-global ci-lp-equiv ci-lp-early ci-lp-floorplan ci-lp-assertions
+  ci-lp-global ci-lp-equiv ci-lp-early ci-lp-floorplan ci-lp-assertions ci-docs
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; left=""; \
@@ -165,6 +193,8 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan PNR_THREADS=$(CI_THREADS)
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory check-floorplan-fails PNR_THREADS=$(CI_THREADS)
+ci-docs:
+	$(MAKE) --no-print-directory docs-check docs-check-fails
 
 # the derivative, the speed grade and the power-recovery level, each through global placement on the updated kit
 define level_ci_steps

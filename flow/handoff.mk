@@ -115,7 +115,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
-  signoff-pin-order signoff-assertions
+  signoff-pin-order signoff-assertions signoff-docs
 ECO_SIGNOFF_STEPS = signoff-eco-command signoff-eco-verify signoff-eco-check signoff-eco-pin-order signoff-kit-update
 COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-compact-floorplan signoff-compact-targets \
   signoff-compact-pin-order signoff-compact-cells
