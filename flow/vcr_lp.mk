@@ -17,6 +17,10 @@ $(PIN_ORDER_FILE): doc/integration.rst scripts/pin_order.py
 # clock tree
 # each macro clock gate is sized for the slew at its macro pin as well as its lead, 5 ps inside the 60 ps allowed
 export CTS_MACRO_SLEW_MAX = 55
+# the smallest clock buffer is left out of the level's tree: with it the tree builder put a BUFx4 at the root of clk,
+# driving a BUFx24 65.7 um away, and took one to two buffer levels more to the registers than with a BUFx8 there,
+# 29 ps more insertion delay at SS and 353 more hold buffers (run r22)
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
 
 # assertions
