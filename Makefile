@@ -232,4 +232,6 @@ include flow/update.mk
 include scripts/paths.mk
 include scripts/picture.mk
 include scripts/clock.mk
+include scripts/insertion.mk
+include scripts/hold_trace.mk
 include scripts/power.mk

@@ -24,6 +24,10 @@ proc chain_sinks {inst} {
           lappend sinks [list [$next getName] [[$load getMTerm] getName] [[$next getMaster] getName]]
         }
       }
+      # a chain may also end at an output port, whose minimum output delay it meets
+      foreach bterm [[$term getNet] getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend sinks [list [$bterm getName] "" port] }
+      }
     }
   }
   return $sinks
@@ -77,7 +81,9 @@ foreach head $heads {
   lassign [lindex $sinks 0] name pin master
   set group [regsub -all {\\?\[[0-9]+\\?\]} $name {[]}]
   set group [regsub {\$.*$} $group {}]
-  if {[string match fakeregfile* $master]} {
+  if {$master eq "port"} {
+    set kind "output port"
+  } elseif {[string match fakeregfile* $master]} {
     set kind "macro input"
   } elseif {[string match SDF* $master] && $pin eq "SI"} {
     set kind "scan input"
@@ -88,6 +94,7 @@ foreach head $heads {
   } else {
     set kind "other cell"
   }
+  if {$master eq "port"} { set group "port [regsub -all {\\?\[[0-9]+\\?\]} $name {[]}]" }
   incr by_group([list $group $pin]) $count
   incr by_kind($kind) $count
   incr ends
