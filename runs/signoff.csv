@@ -62,15 +62,15 @@ vcr_fast,wire_length_um,551312
 vcr_lp,bench_rename_groups_per_cycle,0.9925
 vcr_lp,bench_restore_cycles,6
 vcr_lp,bench_single_thread_groups_per_cycle,0.997
-vcr_lp,cell_area_um2,9954.71
+vcr_lp,cell_area_um2,9894.06
 vcr_lp,core_area_um2,22525.5
 vcr_lp,die_area_um2,24186.5
 vcr_lp,excepted_endpoints,0
 vcr_lp,exceptions,2
-vcr_lp,hold_slack_ns,0.007791
+vcr_lp,hold_slack_ns,0.008978
 vcr_lp,period_ns,1.1111
-vcr_lp,power_mw,72.1
-vcr_lp,setup_slack_ns,0.037479
+vcr_lp,power_mw,71.9451
+vcr_lp,setup_slack_ns,0.032871
 vcr_lp,synth_cells,58813
 vcr_lp,timed_endpoints,60766
-vcr_lp,wire_length_um,613798
+vcr_lp,wire_length_um,613315
