@@ -52,9 +52,11 @@ if {$total == 0} { fail "no cell matches $pattern in $::env(HOLD_TRACE_DEF)" }
 # each chain's buffers and the pins that it ends at
 set endpoints {}
 set chains [dict create]
+set port_chains 0
 foreach head $heads {
   set members {}
   set sinks {}
+  set ports {}
   set stack [list $head]
   while {[llength $stack]} {
     set inst [lindex $stack end]
@@ -70,7 +72,15 @@ foreach head $heads {
           lappend sinks [list [[$load getInst] getName] [[$load getMTerm] getName]]
         }
       }
+      foreach bterm [[$term getNet] getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+      }
     }
+  }
+  # a chain that meets an output port's minimum delay alone belongs to no group of registers
+  if {![llength $sinks] && [llength $ports]} {
+    incr port_chains
+    continue
   }
   if {![llength $sinks]} { fail "the chain from [$head getName] ends at no pin" }
   set group [group_of {*}[lindex $sinks 0]]
@@ -86,7 +96,7 @@ foreach head $heads {
 foreach group $wanted {
   if {![dict exists $chains $group]} { fail "no chain of $pattern ends at a pin of group $group" }
 }
-puts "hold trace: $total hold buffers, [llength $endpoints] endpoints in [llength $wanted] groups"
+puts "hold trace: $total hold buffers, [llength $endpoints] endpoints in [llength $wanted] groups, $port_chains chains end at output ports alone"
 
 # with HOLD_TRACE_ALL, the other pins of each group too, for the population that the buffered ones came from
 if {[info exists ::env(HOLD_TRACE_ALL)] && $::env(HOLD_TRACE_ALL)} {
