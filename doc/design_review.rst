@@ -448,7 +448,7 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
      - Power breakdown of the ECO (``make power-breakdown``, ``make
        power-levers``) and sign-off's ``power_mw`` of each ``vcr_lp`` attempt
      - passed, 72.1 mW at sign-off against the goal of 77.0 mW (r18), with
-       the breakdown of r17
+       the breakdown of r17, and 71.9 mW on the layout of r22 (release 1.4)
    * - P2
      - Slot p's epoch closes at its thread's next checkpoint in cycle X, its
        flags are known in X+1 and the macro write lands at the end of X+2,
@@ -525,7 +525,9 @@ vcr_lp, read with the requirements and the power breakdown of the ECO.
      - ``clock_power_mw``, sign-off's slew check and the hold buffers of
        each attempt
      - passed, ``clock_power_mw`` 5.80 mW, clock slew 34.8 ps at TT, 1,901
-       hold buffers counted by group (r18)
+       hold buffers counted by group (r18); the gated sub-trees' late leaves
+       traced as the cause of the largest groups, and 5.65 mW, 36.5 ps and
+       1,548 hold buffers on the shallower tree of r22
    * - L3
      - The yield charged every gated register the shared next-value bus, as
        if the hold multiplexers could go. Under one gate per slot they must

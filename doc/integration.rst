@@ -158,54 +158,125 @@ block. Their minimum lengths and the effect of each alone are given in the
 ``clk`` are timed as one synchronous family, so the core's clock generator
 must keep them in phase at the block's pins.
 
-The clock trees start at the pins. The flow reports these insertion delays
+The clock trees start at the pins. The flow reports their insertion delays
 in the functional mode (``timing/func/clocks.rpt`` and
 ``timing/func/port_registers.rpt`` in each hand-off folder), derates
-included:
+included. The table gives them for the five designs as the hand-off of the
+release run r24 (release 1.4) wrote them. The range runs from the earliest
+arrival at any sink of the clock under the early derate to the latest under
+the late derate. The mean is that of the clock's registers, each taken midway between
+its early and late arrival, and the port budgets below count from it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Design
      - Corner
-     - Frozen, latency range (ps)
-     - Frozen, mean at the port registers (ps)
-     - ECO, latency range (ps)
-     - ECO, mean at the port registers (ps)
-   * - ``clk``
+     - ``clk`` range (ps)
+     - ``clk`` mean (ps)
+     - ``aclk`` range (ps)
+     - ``aclk`` mean (ps)
+   * - ``vcr`` (frozen)
      - SS
      - 188.1 to 281.5
      - 236.2
-     - 194.3 to 293.3
-     - 244.4
-   * - ``clk``
+     - 220.8 to 269.6
+     - 242.8
+   * - ``vcr`` (frozen)
      - FF
      - 108.4 to 172.3
      - 143.5
-     - 111.9 to 179.3
-     - 148.2
-   * - ``aclk``
-     - SS
-     - 220.8 to 269.6
-     - 242.8
-     - 227.1 to 277.5
-     - 248.9
-   * - ``aclk``
-     - FF
      - 136.8 to 164.1
      - 148.8
+   * - ``vcr`` (ECO)
+     - SS
+     - 194.3 to 293.3
+     - 244.4
+     - 227.1 to 277.5
+     - 248.9
+   * - ``vcr`` (ECO)
+     - FF
+     - 111.9 to 179.3
+     - 148.2
      - 140.6 to 168.9
      - 152.6
+   * - ``vcr_compact``
+     - SS
+     - 232.0 to 330.8
+     - 285.5
+     - 269.2 to 310.4
+     - 289.7
+   * - ``vcr_compact``
+     - FF
+     - 134.5 to 206.3
+     - 172.5
+     - 154.1 to 176.8
+     - 165.2
+   * - ``vcr_fast``
+     - SS
+     - 247.9 to 335.8
+     - 302.0
+     - 283.0 to 325.4
+     - 304.1
+   * - ``vcr_fast``
+     - FF
+     - 147.9 to 213.2
+     - 184.2
+     - 166.8 to 191.1
+     - 178.9
+   * - ``vcr_lp``
+     - SS
+     - 266.2 to 366.7
+     - 323.8
+     - 300.9 to 347.6
+     - 324.1
+   * - ``vcr_lp``
+     - FF
+     - 164.0 to 231.9
+     - 201.6
+     - 170.6 to 196.3
+     - 183.3
 
-The low end of the ``clk`` range is the macro clocks, which arrive 20 to 30
-ps before the flops that feed them to give the macro inputs their hold. The
-port registers lie within 15.3 ps of their clock's mean in the frozen design
-and 17.5 ps in the ECO. The port budgets below count from the mean arrival
-at the port registers, so a neighbour that launches or captures on its own
-clock sees the block's ports shifted by that mean. The timing models carry
-these delays in their arcs, and the top's clock tree should treat ``clk``
-and ``aclk`` at the block's pins as sinks with the mean latency of the
-table.
+The low end of every ``clk`` range is a macro clock pin. The macro clocks
+are built to lead the flops that feed them by 20 to 30 ps, which gives the
+macro inputs their hold. The leads reached at SS and FF together are given
+below with the largest offset of a port register's arrival from its clock's
+mean. The frozen design keeps its leads within 0.5 ps of the band. The ECO
+leaves it above, and the three designs laid out on the updated kit leave it
+on both sides, because each of their macro clock gates is sized for slew
+first. Hold and setup at the macro pins are met in every design. Every
+design keeps its port registers within 20 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Macro clock lead over the feeding flops (ps)
+     - Largest port register offset from the mean (ps)
+   * - ``vcr`` (frozen)
+     - 19.9 to 30.5
+     - 15.3
+   * - ``vcr`` (ECO)
+     - 20.3 to 33.3
+     - 17.5
+   * - ``vcr_compact``
+     - 17.6 to 42.9
+     - 12.2
+   * - ``vcr_fast``
+     - 18.0 to 36.6
+     - 8.9
+   * - ``vcr_lp``
+     - 14.7 to 37.1
+     - 14.0
+
+A neighbour that launches or captures on its own clock sees the block's
+ports shifted by the mean of the design that it meets. The timing models
+carry these delays in their arcs, and the top's clock tree should treat
+``clk`` and ``aclk`` at the block's pins as sinks with that design's mean
+latency. Sign-off's ``clock_latency_ns`` is the larger of the two means at
+SS on its own extraction: 0.244, 0.250, 0.288, 0.303 and 0.327 ns for the
+frozen design, the ECO, ``vcr_compact``, ``vcr_fast`` and ``vcr_lp`` in runs
+r19 and r22, each within 3 ps of the table.
 
 Pin order
 ---------

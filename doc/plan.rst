@@ -1504,7 +1504,8 @@ bound of 3.54 mW, the skipped writes alone and the gates' own cost, it comes
 to about 74.5 mW, so the goal holds without the skipped reads. The three
 layouts of the released RTL at 900 MHz took 80.7, 81.05 and 81.0 mW, so the
 flow is not counted on. The first layout of the level (run r18) signed off at
-72.1 mW with the three levers and no change of the tree.
+72.1 mW with the three levers and no change of the tree. Its second (run
+r22), whose clock tree leaves out the smallest buffer, signed off at 71.9 mW.
 
 Zero flags and skipped epoch writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -219,3 +219,43 @@ without the macros.
      - 0 beyond the stock markers in 230 of 256 windows of each
      - as r19
      - ``r20-drc-coverage.rst``
+   * - r21
+     - layouts of 3144d79 (as r18) and of r22 and r24
+     - clock insertion delays by stage of the five designs, and what the clock derate costs
+     - +37.5 (r18 layout), +32.9 (r22), with the clock derates
+     - 0
+     - +7.8 (r18 layout), +9.0 (r22)
+     - as r18 and r22
+     - not run
+     - as r18 and r22
+     - ``r21-clock-insertion.rst``
+   * - r22
+     - a87e584 (layout), 32d08de (figures recorded)
+     - ``vcr_lp`` hold buffers traced, laid out again without the smallest clock buffer, whole sign-off, SIGNOFF PASS at 71.9 mW
+     - +32.9 (sign-off, func SS, +12% capacitance)
+     - 0
+     - +9.0 (sign-off, func FF)
+     - 14 edges over the adjusted capacity, all with free tracks
+     - 0 beyond the stock markers
+     - 9,894
+     - ``r22-lp-hold-buffers.rst``
+   * - r23
+     - layouts of 32d08de (as r19 and r22)
+     - drc draws by seed on the frozen design, the ECO and ``vcr_lp``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 beyond the stock markers in 231 of 256 windows of the frozen design and the ECO and 224 of 256 of ``vcr_lp``
+     - as r24
+     - ``r23-drc-coverage.rst``
+   * - r24
+     - 32d08de
+     - release 1.4, five designs, SIGNOFF PASS with the release bars
+     - +64.4 (frozen), +55.9 (ECO), +22.9 (derivative), +13.7 (speed grade), +32.9 (power recovery)
+     - 0
+     - +10.6 (frozen), +10.4 (ECO), +10.8 (derivative), +7.6 (speed grade), +9.0 (power recovery)
+     - as r06, r07, r11, r14 and r22
+     - 0 beyond the stock markers
+     - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade), 9,894 (power recovery)
+     - ``r24-release.rst``
