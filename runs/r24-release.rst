@@ -103,3 +103,15 @@ and the activity check, each with its failing demonstration. The
 integration notes' insertion delays and macro clock leads of ``vcr_lp``
 come from this run's hand-off reports (*Jawor-VCR integration notes*,
 section Clocks).
+
+CI
+--
+
+``.ci/run`` in a clean clone of 53ff024, the commit that adds this record,
+with a copy of the locked files beside it and an empty ``HOME``, passed all
+21 steps in 34 minutes 48 s of steps, with nothing else running. That is
+above the 25 minutes aimed at and above the 22 minutes 19 s of r19 on the
+same steps and one more (the documents' check, 4 s). Every step took about
+1.5 times its r19 time (the power-recovery level's global placement 133 s
+against 85 s, its early run 179 s against 113 s), so the cause looks like
+the machine rather than a step; it was not traced further.
