@@ -290,13 +290,26 @@ module vcr_free_class #(
   assign set_by_id = release_set | (merge_set & {REGISTERS{merge_valid}});
 
   // free count: free bits, candidates and offers, two cycles behind
-  logic [COUNT_BITS-1:0] count_sum;
-  logic [COUNT_BITS-1:0] free_count_q;
+  // The offer and candidate terms are registered beside the banks' counts, so that all three come from one cycle.
+  logic [OFFER_COUNT_BITS-1:0] offer_count_q;
+  logic [BANKS-1:0]            candidate_valid_q;
+  logic [COUNT_BITS-1:0]       count_sum;
+  logic [COUNT_BITS-1:0]       free_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_count_q <= OFFER_COUNT_BITS'(OFFERS);
+      candidate_valid_q <= '1;
+    end else begin
+      offer_count_q <= offer_count;
+      candidate_valid_q <= candidate_valid;
+    end
+  end
 
   always_comb begin
-    count_sum = COUNT_BITS'(offer_count);
+    count_sum = COUNT_BITS'(offer_count_q);
     for (int b = 0; b < BANKS; b++) begin
-      count_sum = count_sum + COUNT_BITS'(bank_count[b]) + COUNT_BITS'(candidate_valid[b]);
+      count_sum = count_sum + COUNT_BITS'(bank_count[b]) + COUNT_BITS'(candidate_valid_q[b]);
     end
   end
 
