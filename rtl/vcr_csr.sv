@@ -55,8 +55,8 @@ module vcr_csr #(
   localparam logic [31:0] ID_VALUE = 32'h5643_5201;
   localparam logic [7:0] POOL_VALUE = 8'(POOL);
 
-  logic        write_pending_q;
-  logic        read_pending_q;
+  logic        write_grant_q;
+  logic        read_grant_q;
   logic        bvalid_q;
   logic        rvalid_q;
   logic [9:0]  write_word_q;
@@ -65,6 +65,8 @@ module vcr_csr #(
   logic [31:0] rdata_q;
 
   logic        idle;
+  logic        write_grant;
+  logic        read_grant;
   logic        write_accept;
   logic        read_accept;
   logic [31:0] read_value;
@@ -89,15 +91,18 @@ module vcr_csr #(
   logic [31:0] retired_q;
 
   // handshakes
-  // A transfer is accepted only while neither domain is in reset. rst comes from the clk domain and is
-  // used without a register, so that ready falls and rises in the same cycle as the clk reset.
-  assign idle = ~(write_pending_q | bvalid_q | read_pending_q | rvalid_q);
-  assign write_accept = idle & ~arst & ~rst & s_axi_awvalid & s_axi_wvalid;
-  assign read_accept = idle & ~arst & ~rst & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+  // The readies are registered, so that no AXI output follows an input within the cycle. A request is granted at the
+  // aclk edge at which it is seen with the slave idle and both domains out of reset, its address and data are taken
+  // there, and the transfer is accepted at the next edge. rst is sampled at aclk edges.
+  assign idle = ~(write_grant_q | read_grant_q | bvalid_q | rvalid_q);
+  assign write_grant = idle & ~rst & s_axi_awvalid & s_axi_wvalid;
+  assign read_grant = idle & ~rst & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+  assign write_accept = write_grant_q & s_axi_awvalid & s_axi_wvalid;
+  assign read_accept = read_grant_q & s_axi_arvalid;
 
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
-  assign s_axi_arready = read_accept;
+  assign s_axi_awready = write_grant_q & ~arst;
+  assign s_axi_wready = write_grant_q & ~arst;
+  assign s_axi_arready = read_grant_q & ~arst;
   assign s_axi_bvalid = bvalid_q & ~arst;
   assign s_axi_rvalid = rvalid_q & ~arst;
   assign s_axi_bresp = 2'b00;
@@ -107,20 +112,20 @@ module vcr_csr #(
   // slave state
   always_ff @(posedge aclk) begin
     if (arst) begin
-      write_pending_q <= 1'b0;
-      read_pending_q <= 1'b0;
+      write_grant_q <= 1'b0;
+      read_grant_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      write_pending_q <= write_accept;
-      read_pending_q <= read_accept;
+      write_grant_q <= write_grant;
+      read_grant_q <= read_grant;
 
-      if (write_pending_q)
+      if (write_accept)
         bvalid_q <= 1'b1;
       else if (s_axi_bready)
         bvalid_q <= 1'b0;
 
-      if (read_pending_q)
+      if (read_accept)
         rvalid_q <= 1'b1;
       else if (s_axi_rready)
         rvalid_q <= 1'b0;
@@ -128,15 +133,15 @@ module vcr_csr #(
   end
 
   always_ff @(posedge aclk) begin
-    if (write_accept) begin
+    if (write_grant) begin
       write_word_q <= s_axi_awaddr[11:2];
       write_data_q <= s_axi_wdata[8:0];
     end
 
-    if (read_accept)
+    if (read_grant)
       read_word_q <= s_axi_araddr[11:2];
 
-    if (read_pending_q)
+    if (read_accept)
       rdata_q <= read_value;
   end
 
