@@ -6,6 +6,13 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name aclk -period [expr {2.0 * $core_period}] -waveform [list 0 $core_period] [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# the clock generator keeps clk and aclk within clock_offset of each other at the pins, either way, so every
+# crossing between them takes the offset on top of the uncertainty
+set clock_offset 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -setup [expr {33 + $clock_offset}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $clock_offset}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -41,13 +41,13 @@ proc save_design {stage} {
   write_db $::env(BUILD)/$stage/$::env(DESIGN).odb
 }
 
-# scan_en is held in both modes, so its own paths are never timed at sign-off. From the clock tree on it is
-# freed in the flow, so that the paths into the scan inputs get hold repair with the functional clocks, and
-# its own paths are cut.
+# scan_en is held at 0 in the functional mode. From the clock tree on it is freed in the flow, so that the paths
+# into the scan inputs get hold repair with the functional clocks, and so do its own paths, which the shift mode
+# times. Their setup is left to the shift mode's budget.
 proc free_scan_enable {} {
   set port [get_ports $::env(SCAN_ENABLE_PORT)]
   unset_case_analysis $port
-  set_false_path -from $port
+  set_false_path -setup -from $port
 }
 
 # back to the functional mode, for the checks and reports
