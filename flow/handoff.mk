@@ -115,7 +115,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_STEPS = signoff-command signoff-scan-shift signoff-four-state signoff-floorplan signoff-raised-cap signoff-targets \
-  signoff-pin-order signoff-assertions signoff-docs
+  signoff-cells signoff-pin-order signoff-assertions signoff-docs
 ECO_SIGNOFF_STEPS = signoff-eco-command signoff-eco-verify signoff-eco-check signoff-eco-pin-order signoff-kit-update
 COMPACT_SIGNOFF_STEPS = signoff-compact-command signoff-compact-verify signoff-compact-floorplan signoff-compact-targets \
   signoff-compact-pin-order signoff-compact-cells
@@ -170,6 +170,19 @@ signoff-targets:
 	$(MAKE) --no-print-directory check-targets check-targets-fails
 
 signoff-pin-order: check-pin-order check-pin-order-fails
+
+# the SLVT share of the routed frozen design, on the kit that bans no cell, and the check seen to fail on a copy
+# with two fifths of its cells made SLVT
+FROZEN_CELL_ARGS = --max-slvt-pct 32 --fill $(FILL_CELLS) --other $(TAP_CELL) $(MACRO_MASTER)
+signoff-cells: $(FINAL_DIR)/$(DESIGN).def scripts/check_eco.py tests/damage_eco_def.py
+	python3 scripts/check_eco.py $(FINAL_DIR)/$(DESIGN).def $(FROZEN_CELL_ARGS)
+	@mkdir -p $(BUILD)/tests
+	python3 tests/damage_eco_def.py $(FINAL_DIR)/$(DESIGN).def $(BUILD)/tests/slvt.def --put-back 0 --move-pct 0 --slvt-pct 40
+	@python3 scripts/check_eco.py $(BUILD)/tests/slvt.def $(FROZEN_CELL_ARGS) > $(BUILD)/tests/slvt.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(BUILD)/tests/slvt.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: SLVT' $(BUILD)/tests/slvt.log; then \
+	    echo "the cell check passed the copy made SLVT"; exit 1; fi; \
+	  echo "the cell check failed on the copy made SLVT, as it must"
 
 # the ECO's netlist through every chain and the four-state run, its cells against the frozen ones, its pins
 signoff-eco-verify:

@@ -8,7 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="Compare the cells of the ECO's layout with the frozen layout, or judge "
                                  "the cells of one layout alone.")
 parser.add_argument("defs", nargs="+", metavar="DEF", help="the frozen layout and the ECO's, or one layout alone")
-parser.add_argument("--banned", required=True, help="the banned cells, one a line")
+parser.add_argument("--banned", help="the banned cells, one a line; left out on the kit that bans none")
 parser.add_argument("--min-kept-pct", type=float, default=85.0)
 parser.add_argument("--max-slvt-pct", type=float, default=32.0)
 parser.add_argument("--fill", nargs="*", default=[], help="fill masters, which are left out of every count")
@@ -54,10 +54,12 @@ def matches(master, patterns):
     return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
 
 
-with open(args.banned) as stream:
-    banned = {line.strip() for line in stream if line.strip()}
-if not banned:
-    raise SystemExit(f"FAIL: {args.banned} lists no cells")
+banned = set()
+if args.banned:
+    with open(args.banned) as stream:
+        banned = {line.strip() for line in stream if line.strip()}
+    if not banned:
+        raise SystemExit(f"FAIL: {args.banned} lists no cells")
 
 if len(args.defs) > 2:
     raise SystemExit("FAIL: give the frozen layout and the ECO's, or one layout")
@@ -96,6 +98,8 @@ left = collections.Counter(c[0] for c in eco.values() if c[0] in banned)
 
 total = len(frozen)
 kept_pct = 100.0 * kept / total if total else 0.0
+if not args.banned:
+    print("eco check: no banned cells on this kit")
 if alone:
     print(f"eco check: {len(eco)} cells in {args.defs[0]}, fill left out, judged alone")
 else:
