@@ -171,7 +171,11 @@ it stays offered until a group takes it. The ``n``-th present destination of a c
 from destination 0, takes offer ``n`` of that class, so a group with vector
 destinations 1, 2 and 4 present takes vector offers 0, 1 and 2. The
 configuration destination takes the configuration offer and a checkpoint
-takes the slot offer.
+takes the slot offer. Every offer is valid in the first cycle after reset.
+While a class has a register in the free vector and no group takes from
+that class, its lowest invalid offer is valid again within two cycles, and
+the slot offer is valid again within one cycle while a slot is free, within
+the limits below. A recovery withholds no offer.
 
 The configuration offer is withheld from a thread that already holds 6
 configuration registers beyond its 4 architectural ones. The slot offer is
@@ -330,13 +334,18 @@ youngest checkpoint of ``t``, resolved, with nothing allocated after it.
 The walk returns one checkpoint's registers per cycle, so it lasts one
 cycle more than the number of checkpoints younger than ``b``, and longer
 when the other thread's walk or a restore is using the shared resources.
-The other thread is not stalled by the recovery.
+The walk starts in cycle 4 and merges nothing in a cycle that follows a
+mispredict at the branch port (of either thread, dropped ones included) or
+in which the other thread's earlier walk holds the merge input. With ``n``
+checkpoints younger than ``b`` and ``h`` such cycles during the walk,
+``rn_ready[t]`` rises in cycle ``n + 5 + h`` or in cycle 7, whichever is
+later. The other thread is not stalled by the recovery.
 
-A legal mispredict on an older slot of a thread that is already in
-recovery starts another restore, delivered five cycles after it, and
-extends the walk down to the new slot. Resolutions of slots older than the
-walk's end are legal during a walk; the slots are released once the
-recovery has ended.
+A legal mispredict on an older slot of a thread that is already in recovery
+starts another restore, delivered five cycles after it, and extends the walk
+down to the new slot. A walk that a nested mispredict extends keeps the
+merge input until it ends. Resolutions of slots older than the walk's end
+are legal during a walk; the slots are released once the recovery has ended.
 
 ROB link (south edge)
 ---------------------
@@ -388,13 +397,15 @@ ROB link (south edge)
 A group presented in cycle ``R`` is checked and its legal releases join the
 free list at the end of cycle ``R+1``. A released register can be offered
 from cycle ``R+2`` on. The configuration release lowers the count of
-configuration registers held by ``rob_thread``.
+configuration registers held by ``rob_thread``. The ROB releases only the
+previous mapping of a destination of a retired group, and a group retires
+only once every older checkpoint of its thread is resolved.
 
 A release is dropped and flags an error when its register is free, is
-offered or held as a bank candidate, was released by the group of the
-previous cycle, or is named by a lower-numbered release of the same group
-and class. A predicate release of register 96 or above is dropped and flags
-``ROB_RANGE``. The other releases of the group are not affected.
+offered or held as a bank candidate, was released by an accepted release of
+the previous cycle's group, or is named by a lower-numbered release of the
+same group and class. A predicate release of register 96 or above is dropped
+and flags ``ROB_RANGE``. The other releases of the group are not affected.
 
 Control registers (west edge)
 -----------------------------
@@ -408,10 +419,12 @@ The AXI4-Lite slave has the usual ports: ``s_axi_awaddr[11:0]``,
 ``s_axi_rready``. It serves one transfer at a time. A write address and its
 data are accepted together, in a cycle in which both are valid. When a read
 and a write are both waiting, the write is served first, and a read served
-after a write's response sees the write's effect. Every response is OKAY.
+after a write's response sees the write's effect. A write is waiting once
+both its address and its data are valid, and until then a read is served
+first. Every response is OKAY.
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are ignored.
 Unmapped addresses read as 0 and ignore writes, as do the read-only
-registers. ``s_axi_wstrb`` is ignored.
+registers. Bits outside the fields read as 0. ``s_axi_wstrb`` is ignored.
 
 All registers that the core's operation can change live in the ``clk``
 domain, so counters count every core cycle and a reset of the ``aclk``
@@ -444,7 +457,9 @@ domain alone leaves them unchanged.
    * - 0x018
      - ``STATUS``
      - RO
-     - ``[1:0]`` thread in recovery.
+     - ``[1:0]`` thread in recovery. Bit ``t`` is high exactly while a
+       mispredict or a recovery holds ``rn_ready[t]`` low, the cycle after a
+       dropped mispredict included.
    * - 0x020
      - ``ERROR``
      - RW1C
@@ -480,8 +495,11 @@ registers in the free vector, bank candidates and offered registers. It
 leaves out registers released by the ROB that have not yet joined the free
 list, and wrong-path registers that the walk has not yet returned. The
 counts are exact once the unit has been idle (no group, resolution, release
-or walk) for four cycles; in traffic they may lag by up to three cycles. ``LIVE`` and ``STATUS`` are
-exact at the ``aclk`` edge at which they are sampled.
+or walk) for four cycles; in traffic they may lag by up to three cycles. A
+read samples its register at the ``aclk`` edge at which ``s_axi_rvalid``
+rises. ``LIVE`` and ``STATUS`` show the core cycle that ends at that edge,
+and the counters and ``ERROR`` may lag their events by up to three core
+cycles.
 
 Error flags
 ~~~~~~~~~~~
@@ -521,8 +539,9 @@ Error flags
      - A predicate release of 96 or above.
 
 A flag is set in the cycle after the offending transfer is registered and
-stays set until a write of 1 to its bit clears it. A flag that is set in
-the cycle in which it is cleared stays set.
+stays set until a write of 1 to its bit clears it. A write to ``ERROR``
+clears in the first core cycle in which its response is valid. A flag that
+is set in the cycle in which it is cleared stays set.
 
 Same-cycle outcomes
 -------------------
@@ -549,7 +568,8 @@ Same-cycle outcomes
        a squashed slot: dropped and flagged.
    * - A mispredict during a walk of the other thread
      - Its restore goes ahead at once; the walks share the merge input in
-       the order of their mispredicts.
+       the order of their mispredicts. A walk that a nested mispredict
+       extends keeps the merge input until it ends.
    * - An epoch write and a walk read of the same row
      - The write lands first.
    * - An AXI write and read of the same register
