@@ -1648,11 +1648,13 @@ free set and each acceptance against the model's coverage, and ends with
 
 The workload sends, every cycle and alternating threads, a group with six
 vector and two predicate destinations and a checkpoint, with a configuration
-destination in one group of eight. Each checkpoint resolves 16 cycles after
-it is taken, and the ROB releases each previous mapping 20 cycles after the
-grant. This holds 6 x 20 = 120 vector, 2 x 20 = 40 predicate, about 20 / 8 =
-3 configuration registers and 16 slots in flight, within the 192, 64, 8 and
-``POOL`` - 8 available, and the design can sustain one group a cycle.
+destination in one group of eight. Each destination names an architectural
+register drawn at random, repeats allowed, and a refused group is not
+presented again. Each checkpoint resolves 16 cycles after it is taken, and
+the ROB releases each previous mapping 20 cycles after the grant. This holds
+6 x 20 = 120 vector, 2 x 20 = 40 predicate, about 20 / 8 = 3 configuration
+registers and 16 slots in flight, within the 192, 64, 8 and ``POOL`` - 8
+available, and the design can sustain one group a cycle.
 
 .. list-table::
    :header-rows: 1
