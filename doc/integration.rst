@@ -147,7 +147,7 @@ Clocks and resets
    * - ``aclk``
      - west, centre
      - AXI4-Lite clock, ``clk`` divided by two outside the block, with
-       every rising edge on a rising edge of ``clk``.
+       every rising edge nominally on a rising edge of ``clk``.
    * - ``aresetn``
      - west, beside ``aclk``
      - Reset of the ``aclk`` domain, active low.
@@ -156,7 +156,10 @@ Both resets are asynchronous at the pins and are synchronized inside the
 block. Their minimum lengths and the effect of each alone are given in the
 *Jawor-VCR interface* document, section Clocks and resets. ``aclk`` and
 ``clk`` are timed as one synchronous family, so the core's clock generator
-must keep them in phase at the block's pins.
+must keep every rising edge of ``aclk`` within 20 ps of a rising edge of
+``clk`` at the block's pins, either way. The constraints of both modes hold
+every crossing between the two clocks to that offset, which they add to
+the setup and hold uncertainty of each path between them (53 ps and 28 ps).
 
 The clock trees start at the pins. The flow reports their insertion delays
 in the functional mode (``timing/func/clocks.rpt`` and
@@ -1877,11 +1880,16 @@ sections of the *Jawor-VCR interface* document that the table names.
      - ``aclk``
      - 890
      - 890
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - Clocks and resets, Scan (east edge)
      - ``clk``
      - 555.6
      - 555.6
+   * - ``scan_en``
+     - Scan (east edge)
+     - ``clk``
+     - held at 0
+     -
    * - ``aresetn``
      - Clocks and resets
      - ``aclk``
@@ -1892,8 +1900,11 @@ Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output
 loaded with 5 fF, and every minimum delay is 0. ``rn_ready`` answers the
 rename inputs of the same cycle, so both rename budgets lie on the path
 between them. The time that the budgets leave inside the block is derived in
-the *Jawor-VCR specification*, section Timing budget. In the ``shift`` mode both clocks run at 10 ns and
-every port has 4000 ps each way.
+the *Jawor-VCR specification*, section Timing budget. In the ``shift`` mode
+both clocks run at 10 ns and every port has 4000 ps each way, ``scan_en``
+included. Its paths to the SE pin of every scan flop and the test enable of
+every clock gate are timed there, between the last shift edge and the
+capture edge.
 
 Port budgets of vcr_fast
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1935,11 +1946,16 @@ constraints ``vcr_fast_func.sdc`` derive every delay from the period.
      - 40.1%
      - 802
      - 802
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - ``clk``
      - 50.0%
      - 500
      - 500
+   * - ``scan_en``
+     - ``clk``
+     -
+     - held at 0
+     -
    * - ``aresetn``
      - ``aclk``
      - 50.0%

@@ -23,7 +23,8 @@ Clocks and resets
    * - ``aclk``
      - in
      - AXI4-Lite clock, ``clk`` divided by two outside the block. Every
-       rising edge of ``aclk`` coincides with a rising edge of ``clk``.
+       rising edge of ``aclk`` lies within 20 ps of a rising edge of
+       ``clk`` at the block's pins, either way.
    * - ``rst_n``
      - in
      - Reset of the ``clk`` domain, active low, asynchronous at the port.
@@ -46,11 +47,16 @@ A reset of the ``clk`` domain alone:
   every recovery in progress, the event counters and the error register;
 * holds ``rn_ready``, every offer valid bit, ``rs_valid``, ``br_ready`` and
   ``rob_ready`` low while it lasts;
-* holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while
-  it lasts, and leaves the ``aclk`` domain otherwise unchanged. A transfer
-  that was accepted before the reset still completes with its response; a
-  read then returns the register values at the time it samples them, which
-  are the reset values while the reset lasts.
+* is sampled by the AXI4-Lite slave only at ``aclk`` edges. The slave
+  grants no request at an edge at which the reset is asserted, and
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high only
+  in the ``aclk`` cycle that follows a grant, at whose end the transfer is
+  accepted. The ready outputs are therefore low in every ``aclk`` cycle
+  that begins while the reset is asserted. The reset leaves the ``aclk``
+  domain otherwise unchanged. A transfer granted before the reset still
+  completes with its response, and a read returns the register values at
+  the ``aclk`` edge that accepts it, which are the reset values if the
+  reset reached the registers at an earlier ``clk`` edge.
 
 A reset of the ``aclk`` domain alone:
 
@@ -61,7 +67,9 @@ A reset of the ``aclk`` domain alone:
 * leaves every ``clk`` register unchanged, the counters and the error
   register included, and does not disturb the rename, branch and ROB links.
 
-No port accepts a transfer while the logic behind it is in reset. The first
+Apart from an AXI4-Lite transfer granted before a ``clk`` reset, which is
+accepted at the next ``aclk`` edge (section Same-cycle outcomes), no port
+accepts a transfer while the logic behind it is in reset. The first
 cycle after the synchronized reset ends is an ordinary cycle: a transfer
 offered in it is accepted as in any other.
 
@@ -574,6 +582,12 @@ Same-cycle outcomes
      - The write lands first.
    * - An AXI write and read of the same register
      - The write is served first.
+   * - A ``clk`` reset that begins in the ``aclk`` cycle between an AXI
+       grant and its acceptance
+     - The transfer is not stopped. It is accepted at the next ``aclk``
+       edge and completes as one accepted before the reset: a read returns
+       the register values at that edge, and a write to ``ERROR`` is
+       dropped by the reset.
    * - An error flag set and cleared in one cycle
      - The flag stays set.
    * - A configuration offer or slot offer wanted by both threads
@@ -593,7 +607,10 @@ Scan (east edge)
    * - ``scan_en``
      - in
      - 1
-     - Shift enable; held at 0 in ``func`` and at 1 in ``shift``.
+     - Shift enable, held at 1 by the tester while the chains shift and
+       at 0 in ``func``. Its change between the last shift edge and the
+       capture edge is timed in ``shift`` (*Jawor-VCR integration notes*,
+       section Port budgets).
    * - ``scan_in``
      - in
      - 40

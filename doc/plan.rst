@@ -253,6 +253,17 @@ every core cycle, and a reset of the AXI domain alone leaves them unchanged.
 An error that is set in the cycle of its clear stays set, to avoid losing an
 event to a clear.
 
+The slave's ready outputs are registered, because AXI4-Lite allows no
+combinational path from an input to an output. A request is granted at the
+``aclk`` edge at which it is seen with the slave idle and both domains out
+of reset, a write when its address and data are both valid and otherwise a
+read when its address is valid. Its address and data are taken there, and
+the transfer is accepted at the next ``aclk`` edge, where a read samples its
+register and the response valid rises. A request that finds the slave idle
+at the first ``aclk`` edge at which it is valid therefore sees its ready
+outputs high in the next ``aclk`` cycle and its response valid from the
+edge that ends that cycle.
+
 Units and placement
 -------------------
 
@@ -372,7 +383,10 @@ twice or halve the grant rate. The loop is therefore kept within one cycle
 and placed compactly in the centre. A bank restages, and clears a free bit,
 only when the refill took its candidate, so the loop holds the free vector,
 the candidates and the offer registers. The free counts lie outside it and
-are pipelined, which is why they may lag by up to three cycles.
+are pipelined, which is why they may lag by up to three cycles. The offer
+count and the candidate valid bits are registered beside the banks' counts
+of the free bits, so that each class's count is that of one cycle, two
+cycles behind.
 
 Clocks, resets and modes
 ------------------------
@@ -395,13 +409,17 @@ Clocks, resets and modes
      - A two-flop synchronizer per domain, synchronous resets behind it
    * - ``func``, ``shift``
      - Modes
-     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+     - ``scan_en`` held at 0 in ``func``, and free in ``shift``, where its
+       own paths are timed
 
 Both clocks come from the core's clock generator. ``aclk`` is an input, and
 the AXI ports are timed against it. The two clocks are timed as one
-synchronous family with no synchronizer between them. A signal from ``clk``
-to ``aclk`` is held for two core cycles, so that an ``aclk`` edge samples
-it, and a one-cycle event from ``aclk`` is taken once in ``clk``.
+synchronous family with no synchronizer between them. The generator keeps
+them within 20 ps of each other at the block's pins, either way, and the
+constraints of both modes add this offset to every path between them (see
+Timing budget). A signal from ``clk`` to ``aclk`` is held for two core
+cycles, so that an ``aclk`` edge samples it, and a one-cycle event from
+``aclk`` is taken once in ``clk``.
 
 The minimum reset lengths and the effect of each reset alone are given in
 the *Jawor-VCR interface* document, section Clocks and resets. ``rst_n``
@@ -419,11 +437,16 @@ pipeline sets a longer minimum. Each domain's reset forces its clock gates
 open to reach every gated flop.
 
 A reset of ``clk`` alone clears the maps, free lists, pool, recoveries,
-counters and errors, and holds the AXI ready outputs low, because no port
-may accept a transfer while the logic behind it is in reset. A transfer
-already accepted still gets its response, as AXI4-Lite requires. A reset of
-``aclk`` alone returns the slave to idle and leaves every ``clk`` register
-unchanged, and the control bus can be reset without disturbing the core.
+counters and errors. The AXI4-Lite slave samples it at ``aclk`` edges and
+grants no transfer at an edge at which it is asserted, because no port may
+accept a transfer while the logic behind it is in reset. The ready outputs
+are then low in every ``aclk`` cycle that begins in the reset. A transfer
+granted before the reset is still accepted at the next ``aclk`` edge,
+because the ready outputs are registered and gated only by the ``aclk``
+reset, and like every accepted transfer it gets its response, as AXI4-Lite
+requires. A reset of ``aclk`` alone returns the slave to idle and leaves
+every ``clk`` register unchanged, and the control bus can be reset without
+disturbing the core.
 
 Scan replaces every flop with ``SDFHx1`` (inverting output), with no
 asynchronous set or reset anywhere. Chains hold at most 400 flops, clock
@@ -434,9 +457,12 @@ Timing budget
 -------------
 
 Each budget is the time left inside the block at the slow corner, the period
-less the outside delay and the 33 ps setup uncertainty. The derated figure
-divides it by 1.05 for the 5% late derate. Figures through a macro use its
-typical-only view with the 10% derate and are estimates.
+less the outside delay and the 33 ps setup uncertainty. A path between
+``clk`` and ``aclk`` also loses the 20 ps offset of the two clocks, which
+the constraints add to its setup and hold uncertainty, 53 ps and 28 ps in
+all. The derated figure divides it by 1.05 for the 5% late derate. Figures
+through a macro use its typical-only view with the 10% derate and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +503,14 @@ typical-only view with the 10% derate and are estimates.
      - 890
      - 2222 - 890 - 33 = 1299
      - 1237
-   * - ``clk`` register to ``s_axi_`` output
-     - 890 out
-     - 1111 - 890 - 33 = 188
-     - 179
    * - Register to register, ``clk``
      - none
      - 1111 - 33 = 1078
      - 1027
+   * - Register to register, between ``clk`` and ``aclk``
+     - none
+     - 1111 - 33 - 20 = 1058
+     - 1008
    * - Macro read to read register (estimate)
      - none
      - 1078 - 218 x 1.1 = 838
@@ -506,12 +532,22 @@ ps, so hold repair buffers the macro inputs that the lead leaves short, and
 the records count those buffers. The free-list recurrence and the offer
 refill are the critical loops.
 
-A ``clk`` register that drives an ``s_axi_`` output, such as the reset term
-that holds the AXI ready outputs low, can launch on the ``clk`` edge between
-two ``aclk`` edges, and the next ``aclk`` edge follows 1111 ps later. Its
-budget is therefore that of one core period, not of an ``aclk`` period. No
-exception covers it, and the timing of both clocks as one family holds it
-to that budget.
+Every ``s_axi_`` output is driven from an ``aclk`` register. The ready
+outputs and the response valid bits are gated only by the ``aclk`` reset,
+itself an ``aclk`` register, and no AXI output depends on an AXI input or
+on a ``clk`` register within the cycle, so every ``s_axi_`` path has the
+``aclk`` budget. A ``clk`` register that the slave samples, such as a
+counter or the ``clk`` reset, can launch on the ``clk`` edge between two
+``aclk`` edges, and the next ``aclk`` edge follows 1111 ps later. Its
+budget is therefore one core period, that of the row between ``clk`` and
+``aclk``. No exception covers it, and the timing of both clocks as one
+family holds it to that budget.
+
+In ``shift`` the constraints leave ``scan_en`` free. Its paths to the SE pin
+of every scan flop and the test enable of every clock gate are timed
+against its 4000 ps budget, the last row, so that it settles between the
+last shift edge and the capture edge, and the flow repairs their hold.
+``func`` holds ``scan_en`` at 0.
 
 Sizes
 -----
@@ -1140,19 +1176,20 @@ Budgets
 Each functional port budget is a share of its clock's period, release 1.0's
 budget over its exact period (1/0.9 ns for ``clk``, 2/0.9 ns for ``aclk``)
 rounded up to 0.1%. Inside the block a budget is the period less the outside
-delay and the 33 ps uncertainty, less also the 50 ps setup and 30 ps clock
-lead at a macro input, and the derated figure divides it by 1.05. A row
-that ends at a flop also loses the flop's setup, about 35 ps for ``SDFHx1``
-at SS, and its clock skew, which only the layout gives. In the
-table 1111 stands for 1111.1 ps, and the loss is the difference of the two
-budgets. A register-to-register path loses the whole 111 ps and a port path
-its share, and the feedthrough from ``rn_`` to ``rn_ready`` only 23 ps,
-since both its budgets shrink.
+delay and the 33 ps uncertainty (53 ps between ``clk`` and ``aclk``), less
+also the 50 ps setup and 30 ps clock lead at a macro input, and the derated
+figure divides it by 1.05. A row that ends at a flop also loses the flop's
+setup, about 35 ps for ``SDFHx1`` at SS, and its clock skew, which only the
+layout gives. In the table 1111 stands for 1111.1 ps, and the loss is the
+difference of the two budgets. A register-to-register path loses the whole
+111 ps and a port path its share, and the feedthrough from ``rn_`` to
+``rn_ready`` only 23 ps, since both its budgets shrink.
 
 ==================================  ========================  ======================  =======  ====
 Path                                At 1111 ps                At 1000 ps              Derated  Loss
 ==================================  ========================  ======================  =======  ====
 Register to register                1111 - 33 = 1078          1000 - 33 = 967         921      111
+Between ``clk`` and ``aclk``        1111 - 53 = 1058          1000 - 53 = 947         902      111
 Macro read to register (estimate)   1078 - 218 x 1.1 = 838    967 - 240 = 727         692      111
 Register to macro input (estimate)  1078 - 50 - 30 = 998      967 - 80 = 887          845      111
 ``rn_`` in or out, 40.1%            1111 - 445 - 33 = 633     1000 - 401 - 33 = 566   539      67
@@ -1160,7 +1197,6 @@ Register to macro input (estimate)  1078 - 50 - 30 = 998      967 - 80 = 887    
 ``br_`` in, 54.9%                   1111 - 610 - 33 = 468     1000 - 549 - 33 = 418   398      50
 ``rob_`` in or out, 45.0%           1111 - 500 - 33 = 578     1000 - 450 - 33 = 517   492      61
 ``rn_`` to ``rn_ready``             1111 - 890 - 33 = 188     1000 - 802 - 33 = 165   157      23
-``clk`` register to ``s_axi_``      1111 - 890 - 33 = 188     1000 - 802 - 33 = 165   157      23
 ``s_axi_`` on ``aclk``, 40.1%       2222 - 890 - 33 = 1299    2000 - 802 - 33 = 1165  1110     134
 ``scan_`` in ``shift``, 4 ns        10000 - 4000 - 33 = 5967  the same                5683     0
 ==================================  ========================  ======================  =======  ====
@@ -1168,18 +1204,20 @@ Register to macro input (estimate)  1078 - 50 - 30 = 998      967 - 80 = 887    
 Crossings between clk and aclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``aclk`` rises with every other ``clk`` edge (0, 2000, 4000 ps), and the
-two are timed as one family with no exception (sections Clocks, resets and
-modes and Timing budget). A ``clk`` register captured on ``aclk`` is timed
-from the ``clk`` edge between two ``aclk`` edges, and an ``aclk`` launch is
+``aclk`` rises with every other ``clk`` edge (0, 2000, 4000 ps), and the two
+are timed as one family with no exception (sections Clocks, resets and modes
+and Timing budget). A ``clk`` register captured on ``aclk`` is timed from
+the ``clk`` edge between two ``aclk`` edges, and an ``aclk`` launch is
 captured by the next ``clk`` edge, so both have one core period, although
 the RTL holds a ``clk`` signal for two core cycles before ``aclk`` samples
-it. That leaves 967 ps between registers either way and 165 ps from a
-``clk`` register to an ``s_axi_`` output. Hold is checked at the common
-edge, where the ``aclk`` tree, matched to ``clk`` within 8 ps (7.9 ps at SS
-and 6.0 ps at FF in r06), gives the margin. The worst path of r11's ``aclk``
-to ``clk`` group (+171.9 ps) ends at ``scan_out[17]``, whose budget is half
-the core period, and loses 56 ps, not 111 ps.
+it. With the 20 ps offset of the two clocks that the constraints add to both
+uncertainties, that leaves 947 ps between registers either way. Every
+``s_axi_`` output comes from an ``aclk`` register and has the ``aclk``
+budget. Hold is checked at the common edge with 28 ps of uncertainty, and
+the ``aclk`` tree, matched to ``clk`` within 8 ps (7.9 ps at SS and 6.0 ps
+at FF in r06), gives the margin. The worst path of r11's ``aclk`` to ``clk``
+group (+171.9 ps) ends at ``scan_out[17]``, whose budget is half the core
+period, and loses 56 ps, not 111 ps.
 
 Slack carried to 1000 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~
