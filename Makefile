@@ -159,28 +159,43 @@ docs-check-fails:
 signoff-docs:
 	$(MAKE) --no-print-directory docs-check docs-check-fails
 
-# landing checks, in order, stopping at the first failure
-CI_THREADS ?= 12
+# landing checks: the function checks and each design's steps run as five chains side by side, each chain in order and
+# stopping at its first failure, with the threads of every step pinned
+CI_THREADS ?= 3
+CI_FUNCTION_THREADS ?= 6
 CI_SIGNOFF_DIR ?= build/signoff
-CI_STEPS = ci-function ci-assertions ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails \
-  ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan \
-  ci-lp-global ci-lp-equiv ci-lp-early ci-lp-floorplan ci-lp-assertions ci-docs
-.PHONY: ci $(CI_STEPS)
+CI_LOG_DIR = $(CI_SIGNOFF_DIR)/ci
+ci_chain_function = ci-function ci-assertions ci-docs
+ci_chain_frozen = ci-global ci-equiv ci-early ci-floorplan ci-floorplan-fails
+ci_chain_compact = ci-compact-global ci-compact-equiv ci-compact-early ci-compact-floorplan
+ci_chain_fast = ci-fast-global ci-fast-equiv ci-fast-early ci-fast-floorplan
+ci_chain_lp = ci-lp-global ci-lp-equiv ci-lp-early ci-lp-floorplan ci-lp-assertions
+CI_CHAINS = function frozen compact fast lp
+CI_STEPS = $(foreach chain,$(CI_CHAINS),$(ci_chain_$(chain)))
+.PHONY: ci $(CI_STEPS) $(addprefix ci-chain-,$(CI_CHAINS))
 ci:
-	@passed=0; failed=0; left=""; \
-	for step in $(CI_STEPS); do \
-	  if [ $$failed -ne 0 ]; then left="$$left $${step#ci-}"; continue; fi; \
-	  echo "ci: $${step#ci-}"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "ci: $${step#ci-} $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$left" ]; then echo "ci: not run:$$left"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf $(CI_LOG_DIR) && mkdir -p $(CI_LOG_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_CHAINS)) --output-sync=recurse $(addprefix ci-chain-,$(CI_CHAINS)); \
+	passed=$$(cat $(CI_LOG_DIR)/*.steps | grep -c ' passed in '); failed=$$(cat $(CI_LOG_DIR)/*.steps | grep -c ' FAILED in '); \
+	left=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "ci: $$passed passed, $$failed failed, $$left not run, in $$(( $$(date +%s) - start )) s"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+define ci_chain
+ci-chain-$(1):
+	@: > $$(CI_LOG_DIR)/$(1).steps; \
+	for step in $$(ci_chain_$(1)); do \
+	  echo "ci: $$$${step#ci-}"; start=$$$$(date +%s); \
+	  if $$(MAKE) --no-print-directory $$$$step; then result=passed; else result=FAILED; fi; \
+	  echo "ci: $$$${step#ci-} $$$$result in $$$$(( $$$$(date +%s) - start )) s" | tee -a $$(CI_LOG_DIR)/$(1).steps; \
+	  [ $$$$result = passed ] || exit 1; \
+	done
+endef
+$(foreach chain,$(CI_CHAINS),$(eval $(call ci_chain,$(chain))))
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/ci-function
+	signoff run signoff/$(DESIGN).toml -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/ci-function
 ci-assertions:
 	$(MAKE) --no-print-directory bench-assertions bench-assertions-fail
 ci-global:
@@ -235,3 +250,4 @@ include scripts/clock.mk
 include scripts/insertion.mk
 include scripts/hold_trace.mk
 include scripts/power.mk
+include scripts/offset.mk
