@@ -35,7 +35,7 @@ vcr_fast. It is signed off by ``make signoff`` with the other three.
 A fifth design, the power-recovery level ``vcr_lp``, is laid out from
 synthesis on the updated kit in the outline of release 1.0 at 900 MHz, from
 RTL with clock gates on the per-slot state and zero flags on the epoch
-rows. Its ports, port budgets and cycle outcomes are those of release 1.0,
+rows. Its ports, port budgets and cycle outcomes are those of the frozen design,
 its pins are on the same edges in the same order, and its positions are
 given in Pin positions of vcr_lp. It is signed off by ``make signoff`` with
 the other four.

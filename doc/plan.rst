@@ -929,7 +929,7 @@ counted by the project's own check from the two layouts.
 Derivative vcr_compact
 ----------------------
 
-``vcr_compact`` is the RTL of release 1.0 (``POOL`` = 96) in a 4:1 die of
+``vcr_compact`` is the frozen RTL (``POOL`` = 96) in a 4:1 die of
 at most 20,000 um2 with its long edges north and south and the same pins on
 the same edges in the same order. It is synthesized and laid out on the updated
 kit, so the banned cells are never used and M1 to M7 capacitance is 12%
@@ -1112,7 +1112,7 @@ stay within 20 ps of the mean arrival (12.2 ps in r11).
 Speed grade vcr_fast
 --------------------
 
-``vcr_fast`` is the RTL of release 1.0 (``POOL`` = 96) with ``clk`` at 1000
+``vcr_fast`` is the frozen RTL (``POOL`` = 96) with ``clk`` at 1000
 ps at SS. Like the derivative, it is synthesized and laid out on the updated
 kit, so the banned cells are never used and M1 to M7 capacitance is 12%
 higher in the RC of synthesis, placement and repair and in the extraction of
@@ -1791,6 +1791,7 @@ for the derivative.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 698dfff, after the first whole sign-off run of
-the layout passed on it. A later change to the RTL needs its reason from a
-report, a review finding or a failing test.
+The RTL is frozen at commit a5bd8e7, on which every design was laid out
+again and signed off. A later change to the RTL needs its reason from a
+report, a review finding or a failing test, and a new layout of every design
+that it touches.
