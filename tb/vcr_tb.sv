@@ -1583,13 +1583,495 @@ module vcr_tb;
     quiet_check("release turns");
   endtask
 
+  // each of these checks reports its own first failures, so that one does not hide another
+  localparam int CHECK_AXI_TIMES = 0;
+  localparam int CHECK_AXI_HELD = 1;
+  localparam int CHECK_FREE = 2;
+  int check_failures[3] = '{0, 0, 0};
+
+  function automatic void check_fail(int check, string message);
+    bench_errors++;
+    check_failures[check]++;
+    if (check_failures[check] <= 10)
+      $display("ERROR cycle %0d: %s", model.cycle, message);
+  endfunction
+
+  // AXI outputs change only at aclk rising edges
+  wire [40:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid,
+                             s_axi_rresp, s_axi_rdata};
+  logic [40:0] axi_outputs_previous = '0;
+  logic [40:0] axi_snapshot = '0;
+  realtime axi_change_time[$];
+  string axi_change_names[$];
+  realtime clk_rise_time = 0;
+  bit clk_rise_is_aclk = 0;
+
+  function automatic string axi_output_names(logic [40:0] current, logic [40:0] previous);
+    string names = "";
+    if (current[40] !== previous[40])
+      names = {names, " s_axi_awready"};
+    if (current[39] !== previous[39])
+      names = {names, " s_axi_wready"};
+    if (current[38] !== previous[38])
+      names = {names, " s_axi_arready"};
+    if (current[37] !== previous[37])
+      names = {names, " s_axi_bvalid"};
+    if (current[36:35] !== previous[36:35])
+      names = {names, " s_axi_bresp"};
+    if (current[34] !== previous[34])
+      names = {names, " s_axi_rvalid"};
+    if (current[33:32] !== previous[33:32])
+      names = {names, " s_axi_rresp"};
+    if (current[31:0] !== previous[31:0])
+      names = {names, " s_axi_rdata"};
+    return names;
+  endfunction
+
+  // aclk has already toggled when a process woken by the clk edge runs
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_rise_is_aclk = aclk === 1'b1;
+  end
+
+  always @(axi_outputs) begin
+    if ($realtime > 0) begin
+      axi_change_time.push_back($realtime);
+      axi_change_names.push_back(axi_output_names(axi_outputs, axi_outputs_previous));
+    end
+    axi_outputs_previous = axi_outputs;
+  end
+
+  // Changes are judged at the next sample point, once every process of their time step has run. Since the last
+  // sample point there has been exactly one rising edge of clk.
+  function automatic void check_axi_output_times();
+    while (axi_change_time.size() > 0) begin
+      realtime at = axi_change_time.pop_front();
+      string names = axi_change_names.pop_front();
+      if (at == clk_rise_time && !clk_rise_is_aclk)
+        check_fail(CHECK_AXI_TIMES, $sformatf("AXI output%s changed at %0.3f ns, at a rising edge of clk that is not an aclk edge", names, at));
+      else if (at != clk_rise_time)
+        check_fail(CHECK_AXI_TIMES, $sformatf("AXI output%s changed at %0.3f ns, between aclk edges", names, at));
+    end
+  endfunction
+
+  // true free counts by core cycle, as a range while wrong-path registers may be on their way back
+  localparam int FREE_HISTORY = 8;
+  localparam int FREE_LAG = 3;
+  int free_cycle[FREE_HISTORY];
+  int free_low[FREE_HISTORY][3];
+  int free_high[FREE_HISTORY][3];
+  int free_read_state = 0;
+  int free_read_accept = 0;
+  int free_read_sample = 0;
+  int free_reads_seen = 0;
+  int free_reads_checked = 0;
+  int free_reads_moving = 0;
+  int free_last_accept = 0;
+  bit [31:0] free_last_value = 0;
+
+  initial begin
+    for (int k = 0; k < FREE_HISTORY; k++)
+      free_cycle[k] = -1;
+  end
+
+  // The model frees a ROB release in its own cycle R, while the block counts it from R+2. A wrong-path register
+  // may be counted from two cycles after its mispredict on. The walk's last merge was seen in the cycle after
+  // rn_ready rises, where the model already frees its registers, so they stay uncertain for two cycles more. The
+  // walk lists are used rather than the model's own mark, which the other thread's walk can clear.
+  int free_wrong_vec[VEC_REGS];
+  int free_wrong_pred[PRED_REGS];
+  int free_wrong_cfg[CFG_REGS];
+
+  initial begin
+    foreach (free_wrong_vec[p])
+      free_wrong_vec[p] = -10;
+    foreach (free_wrong_pred[p])
+      free_wrong_pred[p] = -10;
+    foreach (free_wrong_cfg[p])
+      free_wrong_cfg[p] = -10;
+  end
+
+  function automatic void note_free_counts();
+    int next = model.cycle + 1;
+    int index = next % FREE_HISTORY;
+    int low[3] = '{VEC_REGS, PRED_REGS, CFG_REGS};
+    int returnable[3] = '{0, 0, 0};
+    free_cycle[index] = -1;
+    if (!model.active)
+      return;
+    for (int t = 0; t < 2; t++) begin
+      foreach (model.back_list_vec[t][k])
+        free_wrong_vec[model.back_list_vec[t][k]] = model.cycle + 3;
+      foreach (model.back_list_pred[t][k])
+        free_wrong_pred[model.back_list_pred[t][k]] = model.cycle + 3;
+      foreach (model.back_list_cfg[t][k])
+        free_wrong_cfg[model.back_list_cfg[t][k]] = model.cycle + 3;
+    end
+    foreach (model.held_vec[p]) begin
+      if (model.held_vec[p] || model.released_vec[p] == model.cycle) begin
+        low[0]--;
+      end else if (free_wrong_vec[p] >= next) begin
+        low[0]--;
+        returnable[0] += model.back_from_vec[p] <= next;
+      end
+    end
+    foreach (model.held_pred[p]) begin
+      if (model.held_pred[p] || model.released_pred[p] == model.cycle) begin
+        low[1]--;
+      end else if (free_wrong_pred[p] >= next) begin
+        low[1]--;
+        returnable[1] += model.back_from_pred[p] <= next;
+      end
+    end
+    foreach (model.held_cfg[p]) begin
+      if (model.held_cfg[p] || model.released_cfg[p] == model.cycle) begin
+        low[2]--;
+      end else if (free_wrong_cfg[p] >= next) begin
+        low[2]--;
+        returnable[2] += model.back_from_cfg[p] <= next;
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      free_low[index][c] = low[c];
+      free_high[index][c] = low[c] + returnable[c];
+    end
+    free_cycle[index] = next;
+  endfunction
+
+  // a read sampled at the edge ending cycle S may show the count of cycles S-3 to S
+  function automatic void check_free_read(bit [31:0] value);
+    string field_names[3] = '{"vector", "predicate", "configuration"};
+    int shown[3];
+    bit moving = 0;
+    free_reads_seen++;
+    free_last_accept = free_read_accept;
+    free_last_value = value;
+    for (int k = free_read_sample - FREE_LAG; k <= free_read_sample; k++)
+      if (k < 0 || free_cycle[k % FREE_HISTORY] != k)
+        return;
+    if ((value & ~32'h1f7f01ff) != 0)
+      check_fail(CHECK_FREE, $sformatf("FREE read sampled in cycle %0d reads %h, with reserved bits set", free_read_sample, value));
+    shown[0] = value[8:0];
+    shown[1] = value[22:16];
+    shown[2] = value[28:24];
+    for (int c = 0; c < 3; c++) begin
+      bit matched = 0;
+      string counts = "";
+      for (int k = free_read_sample - FREE_LAG; k <= free_read_sample; k++) begin
+        int index = k % FREE_HISTORY;
+        if (shown[c] >= free_low[index][c] && shown[c] <= free_high[index][c])
+          matched = 1;
+        if (free_low[index][c] != free_low[free_read_sample % FREE_HISTORY][c] || free_high[index][c] != free_low[index][c])
+          moving = 1;
+        if (free_high[index][c] == free_low[index][c])
+          counts = $sformatf("%s %0d", counts, free_low[index][c]);
+        else
+          counts = $sformatf("%s %0d-%0d", counts, free_low[index][c], free_high[index][c]);
+      end
+      if (!matched)
+        check_fail(CHECK_FREE, $sformatf("FREE read accepted in cycle %0d, sampled in cycle %0d: %0d %s registers free, but cycles %0d to %0d had%s",
+                             free_read_accept, free_read_sample, shown[c], field_names[c], free_read_sample - FREE_LAG,
+                             free_read_sample, counts));
+    end
+    free_reads_checked++;
+    if (moving)
+      free_reads_moving++;
+  endfunction
+
+  // A read registers its data at the aclk edge that raises rvalid, which is the edge that accepts its address or
+  // a later one, so the counts are judged from that edge.
+  int free_previous_edge_cycle = 0;
+
+  function automatic void note_free_read();
+    bit data_taken = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+    if (aresetn !== 1'b1) begin
+      free_read_state = 0;
+    end else begin
+      if (free_read_state == 1 && s_axi_rvalid === 1'b1) begin
+        free_read_sample = free_previous_edge_cycle;
+        free_read_state = 2;
+      end
+      if (free_read_state == 2 && data_taken) begin
+        check_free_read(s_axi_rdata);
+        free_read_state = 0;
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1 && s_axi_araddr[11:2] == ADDR_FREE[11:2]) begin
+        free_read_accept = model.cycle;
+        free_read_state = 1;
+      end
+    end
+    free_previous_edge_cycle = model.cycle;
+  endfunction
+
+  always @(cycle_event) begin
+    note_free_counts();
+    check_axi_output_times();
+    if (aclk === 1'b0)
+      note_free_read();
+  end
+
+  // FREE read back to back
+  bit free_reads_on = 0;
+
+  task automatic free_reads_start();
+    free_reads_on = 1;
+    fork
+      begin
+        bit [31:0] value;
+        while (free_reads_on)
+          read_reg(ADDR_FREE, value);
+      end
+    join_none
+  endtask
+
+  task automatic free_reads_stop();
+    free_reads_on = 0;
+  endtask
+
+  task automatic free_reads_expect(input string label, input int moving_before, input int minimum);
+    $display("%s: %0d FREE reads checked while the counts moved, %0d FREE reads checked in all", label,
+             free_reads_moving - moving_before, free_reads_checked);
+    if (free_reads_moving - moving_before < minimum)
+      check_fail(CHECK_FREE, $sformatf("%s: only %0d FREE reads were checked while the counts moved, %0d expected",
+                           label, free_reads_moving - moving_before, minimum));
+  endtask
+
+  // a group with only a configuration destination, for a chosen architectural register
+  task automatic send_cfg_group(input bit t, input int arch, output group_record g);
+    g = null;
+    for (int k = 0; k < 40; k++) begin
+      align();
+      fill_group(forced, t, 0, 0, 1, 0);
+      forced.rn_cfg_arch = 2'(arch);
+      force_rn = 1;
+      cycles(1);
+      if (model.accepted && model.accepted_thread == t) begin
+        g = model.last_group;
+        return;
+      end
+    end
+    check_fail(CHECK_FREE, $sformatf("a configuration group of thread %0d was never accepted", t));
+  endtask
+
+  // Every spare configuration register is held and one is released by the ROB in cycle R, so exactly one is free
+  // from R+2 on. The release is moved against a FREE read over eight cycles, so that one read is accepted at the
+  // aclk edge ending R+2 whatever the latency of the handshake.
+  task automatic free_release_sweep();
+    int arch_order[$] = '{0, 1, 2, 3, 1, 2};
+    group_record g;
+    int released;
+    int hits = 0;
+    bit [31:0] value;
+    traffic_off();
+    core_reset(8);
+    while (br_ready !== 1'b1)
+      cycles(1);
+    cycles(8);
+    foreach (arch_order[k]) begin
+      send_cfg_group(0, arch_order[k], g);
+      if (k == 0 && g != null)
+        released = g.cfg_prev[0];
+    end
+    send_cfg_group(1, 0, g);
+    send_cfg_group(1, 1, g);
+    cycles(8);
+    if (model.free_cfg() != 0)
+      check_fail(CHECK_FREE, $sformatf("the configuration release case needs every register held, the model has %0d free", model.free_cfg()));
+    read_reg(ADDR_FREE, value);
+    if (value[28:24] != 0)
+      check_fail(CHECK_FREE, $sformatf("FREE reads %0d configuration registers free with every one held", value[28:24]));
+    for (int lead = -3; lead <= 4; lead++) begin
+      int read_cycle;
+      int release_cycle;
+      int seen_before;
+      bit ok;
+      while (read_lock)
+        @(aclk_drive_event);
+      read_lock = 1;
+      cycles(1);
+      while (aclk !== 1'b0)
+        cycles(1);
+      read_cycle = model.cycle + 9;
+      release_cycle = read_cycle + lead;
+      seen_before = free_reads_seen;
+      fork
+        begin
+          cycles(8);
+          axi_read_body(ADDR_FREE, value, ok, 0);
+        end
+        begin
+          repeat (release_cycle - model.cycle - 1)
+            cycles(1);
+          forced.rob_valid = 1;
+          forced.rob_thread = 0;
+          forced.rob_vec_valid = 0;
+          forced.rob_pred_valid = 0;
+          forced.rob_cfg_valid = 1;
+          forced.rob_cfg_id = 4'(released);
+          force_rob = 1;
+          cycles(1);
+        end
+      join
+      read_lock = 0;
+      if (free_reads_seen != seen_before + 1 || !ok) begin
+        check_fail(CHECK_FREE, $sformatf("the FREE read beside the configuration release in cycle %0d was not seen", release_cycle));
+      end else begin
+        $display("configuration release in cycle %0d, FREE read accepted in cycle %0d, reads %0d configuration registers free",
+                 release_cycle, free_last_accept, free_last_value[28:24]);
+        if (free_last_accept == release_cycle + 2) begin
+          hits++;
+          if (free_last_value[28:24] > 1)
+            check_fail(CHECK_FREE, $sformatf("FREE read accepted at the aclk edge ending cycle %0d, two cycles after the configuration release, reads %0d free; 0 or 1 expected",
+                                 free_last_accept, free_last_value[28:24]));
+        end
+      end
+      cycles(8);
+      send_cfg_group(0, 0, g);
+      if (g != null)
+        released = g.cfg_prev[0];
+      cycles(8);
+    end
+    if (hits == 0)
+      check_fail(CHECK_FREE, "no FREE read of the sweep was accepted at the aclk edge ending the second cycle after the release");
+    quiet_check("configuration release beside FREE reads");
+  endtask
+
+  // AXI inputs driven between aclk edges, each change followed by a check that no output has moved
+  task automatic wait_until(input realtime at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  task automatic axi_outputs_held(input string label);
+    #0.01;
+    if (axi_outputs !== axi_snapshot)
+      check_fail(CHECK_AXI_HELD, $sformatf("AXI inputs between edges, %s:%s changed before the next aclk edge", label,
+                           axi_output_names(axi_outputs, axi_snapshot)));
+  endtask
+
+  task automatic axi_between_edges();
+    realtime rise;
+    int phase = 0;
+    int guard = 0;
+    bit address_taken = 0;
+    bit read_taken = 0;
+    bit write_taken = 0;
+    bit response_taken = 0;
+    while (read_lock || write_lock)
+      @(aclk_drive_event);
+    read_lock = 1;
+    write_lock = 1;
+    cycles(4);
+    s_axi_araddr = ADDR_ID;
+    s_axi_awaddr = 12'h030;
+    s_axi_wdata = 32'h0000_01ff;
+    s_axi_wstrb = 4'hf;
+    while (phase < 4 && guard < 40) begin
+      @(posedge aclk);
+      rise = $realtime;
+      guard++;
+      #0.05;
+      axi_snapshot = axi_outputs;
+
+      // each handshake seen at this edge ends its channel's part
+      if (phase == 0 && address_taken) begin
+        wait_until(rise + 0.3);
+        s_axi_arvalid = 0;
+        axi_outputs_held("arvalid lowered after its handshake");
+        phase = 1;
+      end else if (phase == 1 && read_taken) begin
+        wait_until(rise + 0.3);
+        s_axi_rready = 0;
+        axi_outputs_held("rready lowered after its handshake");
+        phase = 2;
+      end else if (phase == 2 && write_taken) begin
+        wait_until(rise + 0.3);
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        axi_outputs_held("awvalid and wvalid lowered after their handshake");
+        phase = 3;
+      end else if (phase == 3 && response_taken) begin
+        wait_until(rise + 0.3);
+        s_axi_bready = 0;
+        axi_outputs_held("bready lowered after its handshake");
+        phase = 4;
+      end
+
+      // the read address is offered after an edge, and a write is raised and withdrawn before the next one
+      if (phase == 0 && guard == 1) begin
+        wait_until(rise + 0.2);
+        s_axi_arvalid = 1;
+        axi_outputs_held("arvalid raised");
+        wait_until(rise + period_ns / 2 + 0.25);
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+        axi_outputs_held("awvalid and wvalid raised with a read waiting");
+        wait_until(rise + period_ns + 0.15);
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        axi_outputs_held("awvalid and wvalid withdrawn after the clk edge between aclk edges");
+      end
+      if (phase == 1) begin
+        wait_until(rise + 0.4);
+        s_axi_rready = 1;
+        axi_outputs_held("rready raised");
+        wait_until(rise + period_ns + 0.2);
+        s_axi_rready = 0;
+        axi_outputs_held("rready lowered after the clk edge between aclk edges");
+        wait_until(rise + period_ns + 0.6);
+        s_axi_rready = 1;
+        axi_outputs_held("rready raised again");
+      end
+      if (phase == 2 && s_axi_awvalid !== 1'b1) begin
+        wait_until(rise + period_ns + 0.3);
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+        axi_outputs_held("awvalid and wvalid raised after the clk edge between aclk edges");
+      end
+      if (phase == 3) begin
+        wait_until(rise + 0.7);
+        s_axi_bready = 1;
+        axi_outputs_held("bready raised");
+        wait_until(rise + period_ns + 0.4);
+        s_axi_bready = 0;
+        axi_outputs_held("bready lowered");
+        wait_until(rise + period_ns + 0.8);
+        s_axi_bready = 1;
+        axi_outputs_held("bready raised again");
+      end
+
+      // handshakes as the slave will see them at the next edge
+      wait_until(rise + 2 * period_ns - 0.05);
+      axi_outputs_held("last check before the next aclk edge");
+      address_taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+      read_taken = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+      write_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+      response_taken = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+      if (read_taken && s_axi_rdata !== 32'h56435201)
+        check_fail(CHECK_AXI_HELD, $sformatf("AXI inputs between edges: ID reads %h", s_axi_rdata));
+    end
+    if (phase < 4)
+      check_fail(CHECK_AXI_HELD, $sformatf("AXI inputs between edges: the transfers stopped in phase %0d", phase));
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+    read_lock = 0;
+    write_lock = 0;
+    cycles(4);
+  endtask
+
   // tests
   task automatic test_workload();
+    int free_moving_before;
     int start_groups;
     int start_cycle;
     real rate;
     start_up(10, 5);
     traffic_workload();
+    free_moving_before = free_reads_moving;
+    free_reads_start();
     cycles(200);
     start_groups = model.count_groups;
     start_cycle = model.cycle;
@@ -1602,7 +2084,9 @@ module vcr_tb;
     model.restore_count = 0;
     mispredict_every = 16;
     cycles(1200);
+    free_reads_stop();
     quiet_check("workload");
+    free_reads_expect("workload", free_moving_before, 100);
     $display("FIGURE restore_cycles %0d", model.worst_restore);
     $display("restores %0d, mispredicts %0d", model.restore_count, model.count_mispredicts);
     if (model.restore_count < 20)
@@ -2356,6 +2840,9 @@ module vcr_tb;
     read_reg(ADDR_LIVE, value);
     wait_recovery(0);
     quiet_check("after the walk");
+
+    axi_between_edges();
+    free_release_sweep();
   endtask
 
   task automatic core_reset(input int length);
@@ -2531,6 +3018,7 @@ module vcr_tb;
   endtask
 
   task automatic test_random();
+    int free_moving_before;
     bit [31:0] value;
     bit ok;
     start_up(10, 5);
@@ -2554,6 +3042,16 @@ module vcr_tb;
       restore_descending();
       quiet_check($sformatf("random round %0d", round));
     end
+
+    // FREE read back to back
+    traffic_random(100, 20);
+    free_moving_before = free_reads_moving;
+    free_reads_start();
+    cycles(600);
+    free_reads_stop();
+    restore_descending();
+    quiet_check("FREE reads in random traffic");
+    free_reads_expect("random", free_moving_before, 20);
   endtask
 
   initial begin
