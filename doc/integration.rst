@@ -161,11 +161,40 @@ must keep every rising edge of ``aclk`` within 20 ps of a rising edge of
 every crossing between the two clocks to that offset, which they add to
 the setup and hold uncertainty of each path between them (53 ps and 28 ps).
 
+The routed designs leave room beyond the 20 ps. With the offset taken, the
+worst crossing at SS and FF in either mode would allow ``aclk`` to arrive as
+far after or before ``clk`` as the table gives, as ``make clock-offset``
+found on the sign-off parasitics of the layouts signed off in run r26. Hold at
+FF binds in every case: from ``clk`` to ``aclk`` for a late ``aclk`` and the
+other way for an early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``aclk`` after ``clk`` (ps)
+     - ``aclk`` before ``clk`` (ps)
+   * - ``vcr`` (frozen)
+     - 53.9
+     - 121.8
+   * - ``vcr`` (ECO)
+     - 54.3
+     - 124.4
+   * - ``vcr_compact``
+     - 69.9
+     - 87.7
+   * - ``vcr_fast``
+     - 67.5
+     - 90.2
+   * - ``vcr_lp``
+     - 57.1
+     - 98.5
+
 The clock trees start at the pins. The flow reports their insertion delays
 in the functional mode (``timing/func/clocks.rpt`` and
 ``timing/func/port_registers.rpt`` in each hand-off folder), derates
 included. The table gives them for the five designs as the hand-off of the
-release run r24 (release 1.4) wrote them. The range runs from the earliest
+clean rebuild of run r26 wrote them. The range runs from the earliest
 arrival at any sink of the clock under the early derate to the latest under
 the late derate. The mean is that of the clock's registers, each taken midway between
 its early and late arrival, and the port budgets below count from it.
@@ -181,73 +210,73 @@ its early and late arrival, and the port budgets below count from it.
      - ``aclk`` mean (ps)
    * - ``vcr`` (frozen)
      - SS
-     - 188.1 to 281.5
-     - 236.2
-     - 220.8 to 269.6
-     - 242.8
+     - 252.4 to 341.7
+     - 309.0
+     - 288.4 to 331.5
+     - 309.7
    * - ``vcr`` (frozen)
      - FF
-     - 108.4 to 172.3
-     - 143.5
-     - 136.8 to 164.1
-     - 148.8
+     - 151.1 to 214.2
+     - 190.3
+     - 167.8 to 192.8
+     - 180.2
    * - ``vcr`` (ECO)
      - SS
-     - 194.3 to 293.3
-     - 244.4
-     - 227.1 to 277.5
-     - 248.9
+     - 260.3 to 354.2
+     - 319.6
+     - 292.1 to 335.6
+     - 313.7
    * - ``vcr`` (ECO)
      - FF
-     - 111.9 to 179.3
-     - 148.2
-     - 140.6 to 168.9
-     - 152.6
+     - 155.7 to 222.2
+     - 196.4
+     - 169.7 to 194.9
+     - 182.3
    * - ``vcr_compact``
      - SS
-     - 232.0 to 330.8
-     - 285.5
-     - 269.2 to 310.4
-     - 289.7
+     - 262.4 to 366.5
+     - 327.5
+     - 314.4 to 362.1
+     - 338.4
    * - ``vcr_compact``
      - FF
-     - 134.5 to 206.3
-     - 172.5
-     - 154.1 to 176.8
-     - 165.2
+     - 155.6 to 225.7
+     - 197.6
+     - 180.3 to 208.0
+     - 194.5
    * - ``vcr_fast``
      - SS
-     - 247.9 to 335.8
-     - 302.0
-     - 283.0 to 325.4
-     - 304.1
+     - 247.3 to 340.7
+     - 303.5
+     - 297.3 to 343.8
+     - 320.4
    * - ``vcr_fast``
      - FF
-     - 147.9 to 213.2
-     - 184.2
-     - 166.8 to 191.1
-     - 178.9
+     - 145.6 to 209.8
+     - 184.8
+     - 168.9 to 194.1
+     - 181.2
    * - ``vcr_lp``
      - SS
-     - 266.2 to 366.7
-     - 323.8
-     - 300.9 to 347.6
-     - 324.1
+     - 246.3 to 336.7
+     - 299.2
+     - 282.2 to 330.7
+     - 307.9
    * - ``vcr_lp``
      - FF
-     - 164.0 to 231.9
-     - 201.6
-     - 170.6 to 196.3
-     - 183.3
+     - 147.1 to 210.3
+     - 184.3
+     - 161.0 to 188.6
+     - 176.0
 
 The low end of every ``clk`` range is a macro clock pin. The macro clocks
 are built to lead the flops that feed them by 20 to 30 ps, which gives the
 macro inputs their hold. The leads reached at SS and FF together are given
 below with the largest offset of a port register's arrival from its clock's
-mean. The frozen design keeps its leads within 0.5 ps of the band. The ECO
-leaves it above, and the three designs laid out on the updated kit leave it
-on both sides, because each of their macro clock gates is sized for slew
-first. Hold and setup at the macro pins are met in every design. Every
+mean. The ECO, ``vcr_compact`` and ``vcr_fast`` leave the band above it,
+by up to 15.9 ps, and the frozen design and ``vcr_lp`` leave it on both
+sides, by up to 1.9 ps below, because each macro clock gate is sized for
+slew first. Hold and setup at the macro pins are met in every design. Every
 design keeps its port registers within 20 ps of the mean.
 
 .. list-table::
@@ -257,29 +286,29 @@ design keeps its port registers within 20 ps of the mean.
      - Macro clock lead over the feeding flops (ps)
      - Largest port register offset from the mean (ps)
    * - ``vcr`` (frozen)
-     - 19.9 to 30.5
-     - 15.3
+     - 18.5 to 31.0
+     - 8.5
    * - ``vcr`` (ECO)
-     - 20.3 to 33.3
-     - 17.5
+     - 20.0 to 33.2
+     - 9.3
    * - ``vcr_compact``
-     - 17.6 to 42.9
-     - 12.2
+     - 20.6 to 43.3
+     - 9.1
    * - ``vcr_fast``
-     - 18.0 to 36.6
-     - 8.9
+     - 20.5 to 45.9
+     - 9.6
    * - ``vcr_lp``
-     - 14.7 to 37.1
-     - 14.0
+     - 18.1 to 35.5
+     - 11.8
 
 A neighbour that launches or captures on its own clock sees the block's
 ports shifted by the mean of the design that it meets. The timing models
 carry these delays in their arcs, and the top's clock tree should treat
 ``clk`` and ``aclk`` at the block's pins as sinks with that design's mean
 latency. Sign-off's ``clock_latency_ns`` is the larger of the two means at
-SS on its own extraction: 0.244, 0.250, 0.288, 0.303 and 0.327 ns for the
-frozen design, the ECO, ``vcr_compact``, ``vcr_fast`` and ``vcr_lp`` in runs
-r19 and r22, each within 3 ps of the table.
+SS on its own extraction: 0.310, 0.320, 0.339, 0.319 and 0.307 ns for the
+frozen design, the ECO, ``vcr_compact``, ``vcr_fast`` and ``vcr_lp`` in run
+r26, each within 3 ps of the table.
 
 Pin order
 ---------
@@ -1904,7 +1933,10 @@ the *Jawor-VCR specification*, section Timing budget. In the ``shift`` mode
 both clocks run at 10 ns and every port has 4000 ps each way, ``scan_en``
 included. Its paths to the SE pin of every scan flop and the test enable of
 every clock gate are timed there, between the last shift edge and the
-capture edge.
+capture edge. From its pin, ``scan_en`` reaches the last of them within
+1,608 ps at SS and 787 ps at FF in every design, which leaves at least
+4,282 ps of setup against its budget (``make clock-offset`` on the layouts
+signed off in run r26).
 
 Port budgets of vcr_fast
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -424,8 +424,12 @@ The AXI4-Lite slave has the usual ports: ``s_axi_awaddr[11:0]``,
 ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
 ``s_axi_araddr[11:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and
-``s_axi_rready``. It serves one transfer at a time. A write address and its
-data are accepted together, in a cycle in which both are valid. When a read
+``s_axi_rready``. It serves one transfer at a time. Every output comes from
+an ``aclk`` register. A request is granted at an ``aclk`` edge at which it
+is valid and the slave is idle, its ready outputs are high in the next
+``aclk`` cycle, and it is accepted at the end of that cycle, where a read
+samples its register and the response becomes valid. A write address and
+its data are accepted together, in a cycle in which both are valid. When a read
 and a write are both waiting, the write is served first, and a read served
 after a write's response sees the write's effect. A write is waiting once
 both its address and its data are valid, and until then a read is served

@@ -259,3 +259,23 @@ without the macros.
      - 0 beyond the stock markers
      - 9,367 (frozen), 9,386 (ECO), 9,444 (derivative), 9,437 (speed grade), 9,894 (power recovery)
      - ``r24-release.rst``
+   * - r25
+     - 3fde540 and a5bd8e7 (RTL), ccae4b4 (bench), 8ea1cc1 (layouts)
+     - free counts of one cycle and registered AXI4-Lite readies with their tests, clock offset and ``scan_en`` constraints, first layouts of the five designs judged by sign-off's timing group
+     - +47.9 (frozen), +35.6 (ECO), +60.7 (derivative), +12.9 (speed grade), +47.7 (power recovery)
+     - 0
+     - +11.2 (frozen), +11.3 (ECO), +7.4 (derivative), +7.9 (speed grade), +8.6 (power recovery)
+     - not read
+     - not run
+     - as r26
+     - ``r25-free-count-and-axi-ready.rst``
+   * - r26
+     - ccae4b4, figures recorded with this record
+     - five designs rebuilt from a clean checkout, whole sign-off of each, SIGNOFF PASS, without the release bars
+     - +47.9 (frozen), +35.6 (ECO), +60.7 (derivative), +12.9 (speed grade), +47.7 (power recovery)
+     - 0
+     - +11.2 (frozen), +11.3 (ECO), +7.4 (derivative), +7.9 (speed grade), +8.6 (power recovery)
+     - not read
+     - 0 beyond the stock markers in each sign-off draw
+     - 9,421 (frozen), 9,444 (ECO), 9,838 (derivative), 9,399 (speed grade), 9,960 (power recovery)
+     - ``r26-signoff.rst``
