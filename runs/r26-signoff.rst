@@ -163,3 +163,23 @@ Not run or short
   frozen design's previous layout. The further draws were stopped before
   any ended, to leave the cores to the sign-off runs.
 - The release bars, as above.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 80d3335, the commit that adds this record,
+with an empty ``HOME`` and nothing else running, passed all 21 steps in 766
+s, 12 minutes 46 s, against the 20 minutes aimed at. The five chains ran
+side by side. The function checks took the longest, 721 s for sign-off's
+lock, design, bench, coverage and mutants with 6 cores, then 40 s for the
+bench's assertions and 4 s for the documents' check. Each design's chain
+took 423 to 492 s (global placement 46 to 127 s, equivalence 31 to 45 s,
+the early sign-off run 283 to 304 s, the floorplan check 22 to 24 s), and the
+power-recovery level's own assertions and duty 188 s more.
+
+.. code-block:: text
+
+   ci: function passed in 721 s
+   ci: lp-early passed in 297 s
+   ci: lp-assertions passed in 188 s
+   ci: 21 passed, 0 failed, 0 not run, in 765 s
