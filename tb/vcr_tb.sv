@@ -201,6 +201,7 @@ module vcr_tb;
   logic br_ready_previous = 0;
   int arst_low_samples = 0;
   int arst_high_samples = 0;
+  int axi_accepted_in_core_reset = 0;
   int axi_resets = 0;
   int axi_outstanding = 0;
   logic axi_bvalid_previous = 0;
@@ -267,7 +268,7 @@ module vcr_tb;
     seen.br_ready = br_ready;
     seen.rob_ready = rob_ready;
     check_core_reset();
-    if (rst_low_samples >= 4)
+    if (rst_low_samples >= 5)
       core_checks_on = 1;
     if (core_checks_on) begin
       if (drive.rn_valid === 1'b1)
@@ -297,7 +298,7 @@ module vcr_tb;
     -> cycle_event;
   end
 
-  // br_ready follows the two-flop reset synchronizer
+  // br_ready follows the two-flop reset synchronizer and the two stages that delay the reset behind it
   function automatic void check_core_reset();
     if (rst_n === 1'b0) begin
       rst_low_samples++;
@@ -309,7 +310,7 @@ module vcr_tb;
       if (rst_high_samples == 1)
         rst_low_samples = 0;
     end
-    if (rst_low_samples >= 4 && br_ready !== 1'b0)
+    if (rst_low_samples >= 5 && br_ready !== 1'b0)
       bench_fail($sformatf("br_ready is %b after %0d cycles of rst_n low", br_ready, rst_low_samples));
     if (reset_seen && rst_high_samples >= 5 && br_ready !== 1'b1)
       bench_fail($sformatf("br_ready is %b %0d cycles after rst_n rose", br_ready, rst_high_samples));
@@ -826,6 +827,11 @@ module vcr_tb;
         bench_fail($sformatf("bresp %b", s_axi_bresp));
       if (r_handshake && s_axi_rresp !== 2'b00)
         bench_fail($sformatf("rresp %b", s_axi_rresp));
+      if ((aw_handshake || w_handshake || ar_handshake) && reset_seen && br_ready !== 1'b1) begin
+        axi_accepted_in_core_reset++;
+        bench_fail($sformatf("AXI %s accepted at an aclk edge that ends a core cycle with br_ready %b",
+                             ar_handshake ? "read" : "write", br_ready));
+      end
       if (aw_handshake || ar_handshake) begin
         if (axi_outstanding > 0 || (aw_handshake && ar_handshake))
           bench_fail("a second AXI transfer accepted while one is outstanding");
@@ -2952,6 +2958,91 @@ module vcr_tb;
     end
   endtask
 
+  // rst_n falling in each of 16 core cycles around a read of GROUPS and a write of ERROR, from 4 cycles before the
+  // request to 11 after it; the monitor fails any transfer accepted at an aclk edge that ends a core cycle with
+  // br_ready low, and each request must still be accepted once the reset has ended
+  task automatic reset_around_transfers();
+    int accepted_in_reset_before = axi_accepted_in_core_reset;
+    int guard;
+    bit lost;
+    traffic_off();
+    while (read_lock || write_lock)
+      @(aclk_drive_event);
+    read_lock = 1;
+    write_lock = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -4; offset < 12; offset++) begin
+        cycles(24);
+        @(aclk_drive_event);
+        lost = 0;
+        fork
+          begin
+            repeat (4) @(drive_event);
+            if (kind == 0) begin
+              s_axi_araddr = ADDR_GROUPS;
+              s_axi_arvalid = 1;
+              s_axi_rready = 1;
+            end else begin
+              s_axi_awaddr = ADDR_ERROR;
+              s_axi_wdata = 32'h0000_01ff;
+              s_axi_wstrb = 4'hf;
+              s_axi_awvalid = 1;
+              s_axi_wvalid = 1;
+              s_axi_bready = 1;
+            end
+            guard = 0;
+            forever begin
+              @(aclk_sample_event);
+              if (kind == 0 && s_axi_arready === 1'b1)
+                break;
+              if (kind == 1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+                break;
+              guard++;
+              if (guard > 40) begin
+                lost = 1;
+                break;
+              end
+            end
+            @(aclk_drive_event);
+            s_axi_arvalid = 0;
+            s_axi_awvalid = 0;
+            s_axi_wvalid = 0;
+            guard = 0;
+            while (!lost) begin
+              @(aclk_sample_event);
+              if (kind == 0 && s_axi_rvalid === 1'b1)
+                break;
+              if (kind == 1 && s_axi_bvalid === 1'b1)
+                break;
+              guard++;
+              if (guard > 40)
+                lost = 1;
+            end
+            @(aclk_drive_event);
+            s_axi_rready = 0;
+            s_axi_bready = 0;
+            if (lost)
+              bench_fail($sformatf("%s with rst_n falling %0d core cycles from its request never completed",
+                                   kind == 0 ? "read" : "write", offset));
+          end
+          begin
+            repeat (4 + offset) @(drive_event);
+            rst_n = 0;
+            repeat (8) @(drive_event);
+            rst_n = 1;
+          end
+        join
+        while (br_ready !== 1'b1)
+          cycles(1);
+      end
+    end
+    read_lock = 0;
+    write_lock = 0;
+    $display("reset around transfers: %0d of 32 transfers accepted at an aclk edge ending a core cycle with br_ready low",
+             axi_accepted_in_core_reset - accepted_in_reset_before);
+    quiet_check("reset around transfers");
+  endtask
+
   task automatic test_reset_min();
     bit [31:0] value;
     bit ok;
@@ -3015,6 +3106,7 @@ module vcr_tb;
       end
     end
     quiet_check("reset sweep");
+    reset_around_transfers();
   endtask
 
   task automatic test_random();
