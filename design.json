@@ -3,6 +3,7 @@
   "files": [
     "rtl/vcr_clock_gate.sv",
     "rtl/vcr_reset_sync.sv",
+    "rtl/vcr_reset_ahead.sv",
     "rtl/vcr_sram_1r1w_128x64.sv",
     "rtl/vcr_find_first.sv",
     "rtl/vcr_free_bank.sv",

@@ -5,6 +5,7 @@ module vcr_csr #(
   input  logic        arst,
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -92,11 +93,12 @@ module vcr_csr #(
 
   // handshakes
   // The readies are registered, so that no AXI output follows an input within the cycle. A request is granted at the
-  // aclk edge at which it is seen with the slave idle and both domains out of reset, its address and data are taken
-  // there, and the transfer is accepted at the next edge. rst is sampled at aclk edges.
+  // aclk edge at which it is seen with the slave idle, the aclk domain out of reset and rst_ahead low, its address and
+  // data are taken there, and the transfer is accepted at the next edge. rst_ahead low at an aclk edge means that rst
+  // is low in both clk cycles up to the next aclk edge, so no transfer is accepted while the clk domain is in reset.
   assign idle = ~(write_grant_q | read_grant_q | bvalid_q | rvalid_q);
-  assign write_grant = idle & ~rst & s_axi_awvalid & s_axi_wvalid;
-  assign read_grant = idle & ~rst & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+  assign write_grant = idle & ~rst_ahead & s_axi_awvalid & s_axi_wvalid;
+  assign read_grant = idle & ~rst_ahead & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
   assign write_accept = write_grant_q & s_axi_awvalid & s_axi_wvalid;
   assign read_accept = read_grant_q & s_axi_arvalid;
 

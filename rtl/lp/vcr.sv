@@ -69,12 +69,14 @@ module vcr #(
 );
 
   logic rst;
+  logic rst_ahead;
   logic arst;
 
-  vcr_reset_sync u_reset_sync (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .reset   (rst)
+  vcr_reset_ahead u_reset_sync (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .reset       (rst),
+    .reset_ahead (rst_ahead)
   );
 
   vcr_reset_sync u_areset_sync (
@@ -476,6 +478,7 @@ module vcr #(
     .arst             (arst),
     .clk              (clk),
     .rst              (rst),
+    .rst_ahead        (rst_ahead),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
