@@ -34,11 +34,21 @@ Clocks and resets
 
 Each reset passes through a two-flop synchronizer in its own domain, and the
 synchronized reset is applied synchronously to every register of that domain.
-No register has an asynchronous set or reset.
+No register has an asynchronous set or reset. The synchronized ``clk`` reset
+passes two more ``clk`` flops before it reaches the ``clk`` registers, so
+that the AXI4-Lite slave sees it two core cycles ahead.
+
+``rst_n`` is sampled at rising edges of ``clk``. The ``clk`` registers are
+held in reset from the fourth edge at which ``rst_n`` is sampled low, and
+leave it at the fourth edge at which it is sampled high: ``br_ready``,
+``rob_ready`` and ``rn_ready`` fall at the first of these edges and
+``br_ready`` and ``rob_ready`` rise at the second. ``aresetn`` is sampled at
+rising edges of ``aclk``, and the slave is held in reset from the second
+edge at which it is sampled low to the second at which it is sampled high.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``aresetn`` for
-at least 4 ``aclk`` cycles. These lengths cover the two synchronizer stages
-and give the other domain at least one of its own cycles in which to see the
+at least 4 ``aclk`` cycles. These lengths cover the synchronizer stages and
+give the other domain at least one of its own cycles in which to see the
 reset, so that the handshakes between the domains are cleared.
 
 A reset of the ``clk`` domain alone:
@@ -47,16 +57,19 @@ A reset of the ``clk`` domain alone:
   every recovery in progress, the event counters and the error register;
 * holds ``rn_ready``, every offer valid bit, ``rs_valid``, ``br_ready`` and
   ``rob_ready`` low while it lasts;
-* is sampled by the AXI4-Lite slave only at ``aclk`` edges. The slave
-  grants no request at an edge at which the reset is asserted, and
-  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high only
-  in the ``aclk`` cycle that follows a grant, at whose end the transfer is
-  accepted. The ready outputs are therefore low in every ``aclk`` cycle
-  that begins while the reset is asserted. The reset leaves the ``aclk``
-  domain otherwise unchanged. A transfer granted before the reset still
-  completes with its response, and a read returns the register values at
-  the ``aclk`` edge that accepts it, which are the reset values if the
-  reset reached the registers at an earlier ``clk`` edge.
+* is seen by the AXI4-Lite slave at ``aclk`` edges from the second ``clk``
+  edge at which ``rst_n`` is sampled low. The slave grants no request at an
+  ``aclk`` edge after that edge until the edge at which the ``clk``
+  registers leave the reset, and ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are high only in the ``aclk`` cycle that follows a
+  grant, at whose end the transfer is accepted. The ready outputs are
+  therefore low in every ``aclk`` cycle in which the ``clk`` domain is in
+  reset. A transfer granted before the slave sees the reset is accepted by
+  the edge at which the reset reaches the ``clk`` registers, and a read
+  returns the register values from before the reset. A request that waits
+  through the reset is granted at the first ``aclk`` edge at or after the
+  one at which ``br_ready`` rises. The reset leaves the ``aclk`` domain
+  otherwise unchanged.
 
 A reset of the ``aclk`` domain alone:
 
@@ -67,11 +80,9 @@ A reset of the ``aclk`` domain alone:
 * leaves every ``clk`` register unchanged, the counters and the error
   register included, and does not disturb the rename, branch and ROB links.
 
-Apart from an AXI4-Lite transfer granted before a ``clk`` reset, which is
-accepted at the next ``aclk`` edge (section Same-cycle outcomes), no port
-accepts a transfer while the logic behind it is in reset. The first
-cycle after the synchronized reset ends is an ordinary cycle: a transfer
-offered in it is accepted as in any other.
+No port accepts a transfer while the logic behind it is in reset. The first
+cycle after a reset has left the registers of its domain is an ordinary
+cycle: a transfer offered in it is accepted as in any other.
 
 Reset values of the maps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,12 +597,12 @@ Same-cycle outcomes
      - The write lands first.
    * - An AXI write and read of the same register
      - The write is served first.
-   * - A ``clk`` reset that begins in the ``aclk`` cycle between an AXI
-       grant and its acceptance
-     - The transfer is not stopped. It is accepted at the next ``aclk``
-       edge and completes as one accepted before the reset: a read returns
-       the register values at that edge, and a write to ``ERROR`` is
-       dropped by the reset.
+   * - A ``clk`` reset sampled at ``rst_n`` in the ``aclk`` cycle of an AXI
+       request
+     - A request granted before the slave sees the reset is accepted before
+       the reset reaches the ``clk`` registers and completes with its
+       response. One seen later waits until the reset has ended (section
+       Clocks and resets).
    * - An error flag set and cleared in one cycle
      - The flag stays set.
    * - A configuration offer or slot offer wanted by both threads

@@ -255,8 +255,9 @@ event to a clear.
 
 The slave's ready outputs are registered, because AXI4-Lite allows no
 combinational path from an input to an output. A request is granted at the
-``aclk`` edge at which it is seen with the slave idle and both domains out
-of reset, a write when its address and data are both valid and otherwise a
+``aclk`` edge at which it is seen with the slave idle, the ``aclk`` domain
+out of reset and no ``clk`` reset announced (section Clocks, resets and
+modes), a write when its address and data are both valid and otherwise a
 read when its address is valid. Its address and data are taken there, and
 the transfer is accepted at the next ``aclk`` edge, where a read samples its
 register and the response valid rises. A request that finds the slave idle
@@ -313,6 +314,10 @@ reset synchronizer, and the RTL instantiates no other library cell.
    * - ``vcr_sram_1r1w_128x64``, ``vcr_clock_gate``, ``vcr_reset_sync``
      - Wrappers
      - With their users
+   * - ``vcr_reset_ahead``
+     - The ``clk`` reset's synchronizer and the two flops that delay it
+       behind the slave's view of it
+     - Not bound to a region
 
 ``POOL`` is the only sizing parameter.
 
@@ -424,12 +429,16 @@ cycles, so that an ``aclk`` edge samples it, and a one-cycle event from
 The minimum reset lengths and the effect of each reset alone are given in
 the *Jawor-VCR interface* document, section Clocks and resets. ``rst_n``
 must be low for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
-``aclk`` cycles, also 8 ``clk`` cycles. A reset asserted at the port reaches
-the registers of its domain within three of its cycles, and its release
-reaches them equally late. The registers therefore see the reset for at
-least the port length less one cycle. For ``rst_n`` that is 7 core cycles,
-which spans three whole ``aclk`` cycles, enough for the AXI side to see the
-reset through a crossing held for two core cycles. For ``aresetn`` it is 3
+``aclk`` cycles, also 8 ``clk`` cycles. ``aresetn`` reaches the ``aclk``
+registers at the second ``aclk`` edge that samples it, within three
+``aclk`` cycles of the port. Behind its synchronizer the ``clk`` reset passes
+two more flops, so that it reaches the ``clk`` registers at the fourth
+``clk`` edge that samples it, within five core cycles of the port, two core
+cycles after the AXI4-Lite slave sees it. Each release reaches the registers
+equally late. The registers therefore see the reset for at least the port
+length less one cycle. For ``rst_n`` that is 7 core cycles, which spans
+three whole ``aclk`` cycles, enough for the AXI side to see the reset
+through a crossing held for two core cycles. For ``aresetn`` it is 3
 ``aclk`` cycles, in which the core side sees the AXI reset in six core
 cycles and clears the request and response flags between the domains. A
 synchronous reset clears every pipeline valid bit in one cycle, and no
@@ -437,16 +446,18 @@ pipeline sets a longer minimum. Each domain's reset forces its clock gates
 open to reach every gated flop.
 
 A reset of ``clk`` alone clears the maps, free lists, pool, recoveries,
-counters and errors. The AXI4-Lite slave samples it at ``aclk`` edges and
-grants no transfer at an edge at which it is asserted, because no port may
-accept a transfer while the logic behind it is in reset. The ready outputs
-are then low in every ``aclk`` cycle that begins in the reset. A transfer
-granted before the reset is still accepted at the next ``aclk`` edge,
-because the ready outputs are registered and gated only by the ``aclk``
-reset, and like every accepted transfer it gets its response, as AXI4-Lite
-requires. A reset of ``aclk`` alone returns the slave to idle and leaves
-every ``clk`` register unchanged, and the control bus can be reset without
-disturbing the core.
+counters and errors. No port may accept a transfer while the logic behind
+it is in reset, and the ready outputs are registered, so a grant at an
+``aclk`` edge commits the slave to accepting at the next one, two core
+cycles later. The slave therefore takes the synchronized reset two core
+cycles before the ``clk`` registers do, and grants no transfer at an
+``aclk`` edge that sees it. The ready outputs are then low in every
+``aclk`` cycle in which the ``clk`` domain is in reset. A transfer granted
+before the slave sees the reset is accepted before the reset reaches the
+``clk`` registers, and like every accepted transfer it gets its response,
+as AXI4-Lite requires. A reset of ``aclk`` alone returns the slave to idle
+and leaves every ``clk`` register unchanged, and the control bus can be
+reset without disturbing the core.
 
 Scan replaces every flop with ``SDFHx1`` (inverting output), with no
 asynchronous set or reset anywhere. Chains hold at most 400 flops, clock
