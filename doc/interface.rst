@@ -345,7 +345,7 @@ the cycle in which the mispredict is valid at the branch port as cycle 1:
        slot ``b`` recorded.
    * - 7 or later
      - ``rn_ready[t]`` may rise, once every restore of ``t`` has been
-       delivered and its walk has ended.
+       delivered and its walk has merged its last checkpoint.
 
 The registers granted to ``t`` on the wrong path return to the free lists,
 the slots younger than ``b`` are released, and slot ``b`` stays live as the
@@ -358,7 +358,10 @@ mispredict at the branch port (of either thread, dropped ones included) or
 in which the other thread's earlier walk holds the merge input. With ``n``
 checkpoints younger than ``b`` and ``h`` such cycles during the walk,
 ``rn_ready[t]`` rises in cycle ``n + 5 + h`` or in cycle 7, whichever is
-later. The other thread is not stalled by the recovery.
+later. The registers of a checkpoint that the walk merges in cycle ``w``
+join the free list at the end of cycle ``w + 2``, so those of the last one
+join it at the end of the cycle after ``rn_ready[t]`` rises at the latest.
+The other thread is not stalled by the recovery.
 
 A legal mispredict on an older slot of a thread that is already in recovery
 starts another restore, delivered five cycles after it, and extends the walk
