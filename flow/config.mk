@@ -118,6 +118,8 @@ export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 export KIT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES ?= $(KIT_RCX_RULES)
 export ECO_SETUP_MARGIN ?= 0
+# with 1, the routed repair leaves the paths from input to output ports to sign-off (flow/scripts/eco.tcl)
+export ECO_LEAVE_FEEDTHROUGHS ?= 0
 
 ifeq ($(LEVEL),vcr_compact)
 include flow/vcr_compact.mk

@@ -21,5 +21,10 @@ export CTS_MACRO_SLEW_MAX = 55
 export CTS_CLUSTER_DIAMETER = 40
 LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX CTS_CLUSTER_DIAMETER
 
+# the rn_ready feedthrough is read 52 ps worse for setup by the flow than by sign-off (-25.3 against +27.1 ps on
+# the layout of commit 22e4a60), and the routed repair, going by that end, left the port input paths to the
+# free-list banks missed by up to 4.3 ps at sign-off; the routed repair leaves the feedthrough to sign-off
+export ECO_LEAVE_FEEDTHROUGHS = 1
+
 # SLVT cells go back to RVT or LVT after closure wherever their paths keep the margins
 VT_RECOVERY = yes

@@ -35,6 +35,14 @@ if {!$swapped && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::e
   remove_fillers
   global_route -start_incremental
   repair_design
+  # A level may leave its paths from input to output ports to sign-off. Both ends of such a path count from the one
+  # reference pin of the port budgets, whose late and early clock arrivals sign-off takes back as common path, and
+  # this session does not, so it reads the path some 50 ps worse for setup and for hold and the repair, going by
+  # the worst end, mends nothing else. The exception stays in this session: the constraints keep every such path.
+  if {$::env(ECO_LEAVE_FEEDTHROUGHS)} {
+    set_false_path -from [all_inputs] -to [all_outputs]
+    puts "eco: paths from input to output ports left to sign-off in this repair"
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
