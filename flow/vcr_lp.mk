@@ -21,7 +21,11 @@ export CTS_MACRO_SLEW_MAX = 55
 # driving a BUFx24 65.7 um away, and took one to two buffer levels more to the registers than with a BUFx8 there,
 # 29 ps more insertion delay at SS and 353 more hold buffers (run r22)
 export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX
+# a leaf takes no sinks more than 30 um apart: with clusters of any spread the routed tree put a port register 34.1
+# ps after the mean arrival (10.5 ps on the estimate after the tree), and with 40 um 25.0 ps, against the plan's
+# 20 ps; with 30 um the worst is 16.3 ps, at the slow corner (layouts of the RTL of commit 22e4a60)
+export CTS_CLUSTER_DIAMETER = 30
+LEVEL_CTS_VARS = CTS_MACRO_SLEW_MAX CTS_CLUSTER_DIAMETER
 
 # assertions
 # The released cases run as they are on the files that the level shares with release 1.0, and as copies on its own.

@@ -45,6 +45,8 @@ if {!$swapped && $setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::e
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # the hold buffers load their nets, which can leave a weak driver past its slew limit
+  repair_design
 
   # only new and resized cells move, so that the routing of the rest stays
   set held {}
