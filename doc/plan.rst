@@ -1802,7 +1802,7 @@ for the derivative.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a5bd8e7, on which every design was laid out
+The RTL is frozen at commit 22e4a60, on which every design was laid out
 again and signed off. A later change to the RTL needs its reason from a
 report, a review finding or a failing test, and a new layout of every design
 that it touches.
