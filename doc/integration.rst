@@ -164,7 +164,7 @@ the setup and hold uncertainty of each path between them (53 ps and 28 ps).
 The routed designs leave room beyond the 20 ps. With the offset taken, the
 worst crossing at SS and FF in either mode would allow ``aclk`` to arrive as
 far after or before ``clk`` as the table gives, as ``make clock-offset``
-found on the sign-off parasitics of the layouts signed off in run r26. Hold at
+found on the sign-off parasitics of the layouts signed off in run r27. Hold at
 FF binds in every case: from ``clk`` to ``aclk`` for a late ``aclk`` and the
 other way for an early one.
 
@@ -175,26 +175,26 @@ other way for an early one.
      - ``aclk`` after ``clk`` (ps)
      - ``aclk`` before ``clk`` (ps)
    * - ``vcr`` (frozen)
-     - 53.9
-     - 121.8
+     - 61.4
+     - 85.6
    * - ``vcr`` (ECO)
-     - 54.3
-     - 124.4
+     - 62.2
+     - 88.4
    * - ``vcr_compact``
-     - 69.9
-     - 87.7
+     - 86.9
+     - 67.4
    * - ``vcr_fast``
-     - 67.5
-     - 90.2
+     - 65.4
+     - 88.5
    * - ``vcr_lp``
-     - 57.1
-     - 98.5
+     - 69.1
+     - 81.6
 
 The clock trees start at the pins. The flow reports their insertion delays
 in the functional mode (``timing/func/clocks.rpt`` and
 ``timing/func/port_registers.rpt`` in each hand-off folder), derates
 included. The table gives them for the five designs as the hand-off of the
-clean rebuild of run r26 wrote them. The range runs from the earliest
+clean rebuild of run r27 wrote them. The range runs from the earliest
 arrival at any sink of the clock under the early derate to the latest under
 the late derate. The mean is that of the clock's registers, each taken midway between
 its early and late arrival, and the port budgets below count from it.
@@ -210,73 +210,73 @@ its early and late arrival, and the port budgets below count from it.
      - ``aclk`` mean (ps)
    * - ``vcr`` (frozen)
      - SS
-     - 252.4 to 341.7
-     - 309.0
-     - 288.4 to 331.5
-     - 309.7
+     - 276.4 to 364.5
+     - 329.7
+     - 293.5 to 339.6
+     - 316.3
    * - ``vcr`` (frozen)
      - FF
-     - 151.1 to 214.2
-     - 190.3
-     - 167.8 to 192.8
-     - 180.2
+     - 156.2 to 221.1
+     - 195.2
+     - 171.8 to 199.5
+     - 185.8
    * - ``vcr`` (ECO)
      - SS
-     - 260.3 to 354.2
-     - 319.6
-     - 292.1 to 335.6
-     - 313.7
+     - 286.7 to 377.2
+     - 341.1
+     - 301.0 to 348.1
+     - 323.9
    * - ``vcr`` (ECO)
      - FF
-     - 155.7 to 222.2
-     - 196.4
-     - 169.7 to 194.9
-     - 182.3
+     - 160.5 to 228.4
+     - 201.2
+     - 175.9 to 204.1
+     - 190.0
    * - ``vcr_compact``
      - SS
-     - 262.4 to 366.5
-     - 327.5
-     - 314.4 to 362.1
-     - 338.4
+     - 236.9 to 320.8
+     - 287.5
+     - 264.4 to 306.0
+     - 285.6
    * - ``vcr_compact``
      - FF
-     - 155.6 to 225.7
-     - 197.6
-     - 180.3 to 208.0
-     - 194.5
+     - 133.9 to 194.2
+     - 169.4
+     - 160.2 to 187.3
+     - 174.2
    * - ``vcr_fast``
      - SS
-     - 247.3 to 340.7
-     - 303.5
-     - 297.3 to 343.8
-     - 320.4
+     - 290.4 to 400.4
+     - 362.1
+     - 335.4 to 387.1
+     - 360.5
    * - ``vcr_fast``
      - FF
-     - 145.6 to 209.8
-     - 184.8
-     - 168.9 to 194.1
-     - 181.2
+     - 168.6 to 253.0
+     - 219.1
+     - 192.9 to 221.3
+     - 207.1
    * - ``vcr_lp``
      - SS
-     - 246.3 to 336.7
-     - 299.2
-     - 282.2 to 330.7
-     - 307.9
+     - 258.9 to 369.8
+     - 325.1
+     - 311.9 to 365.4
+     - 338.1
    * - ``vcr_lp``
      - FF
-     - 147.1 to 210.3
-     - 184.3
-     - 161.0 to 188.6
-     - 176.0
+     - 154.2 to 231.3
+     - 198.5
+     - 183.6 to 216.4
+     - 199.7
 
 The low end of every ``clk`` range is a macro clock pin. The macro clocks
 are built to lead the flops that feed them by 20 to 30 ps, which gives the
 macro inputs their hold. The leads reached at SS and FF together are given
 below with the largest offset of a port register's arrival from its clock's
-mean. The ECO, ``vcr_compact`` and ``vcr_fast`` leave the band above it,
-by up to 15.9 ps, and the frozen design and ``vcr_lp`` leave it on both
-sides, by up to 1.9 ps below, because each macro clock gate is sized for
-slew first. Hold and setup at the macro pins are met in every design. Every
+mean. Every design leaves the band: ``vcr_lp`` above it, by up to 22.1 ps,
+the frozen design below it, by up to 1.0 ps, and the ECO, ``vcr_compact``
+and ``vcr_fast`` on both sides, by up to 25.3 ps above and 3.1 ps below,
+because each macro clock gate is sized for slew first. Hold and setup at the macro pins are met in every design. Every
 design keeps its port registers within 20 ps of the mean.
 
 .. list-table::
@@ -286,29 +286,29 @@ design keeps its port registers within 20 ps of the mean.
      - Macro clock lead over the feeding flops (ps)
      - Largest port register offset from the mean (ps)
    * - ``vcr`` (frozen)
-     - 18.5 to 31.0
-     - 8.5
+     - 19.0 to 29.7
+     - 8.4
    * - ``vcr`` (ECO)
-     - 20.0 to 33.2
-     - 9.3
+     - 19.8 to 31.6
+     - 10.3
    * - ``vcr_compact``
-     - 20.6 to 43.3
-     - 9.1
+     - 19.5 to 33.2
+     - 11.5
    * - ``vcr_fast``
-     - 20.5 to 45.9
-     - 9.6
+     - 16.9 to 55.3
+     - 9.5
    * - ``vcr_lp``
-     - 18.1 to 35.5
-     - 11.8
+     - 21.2 to 52.1
+     - 16.3
 
 A neighbour that launches or captures on its own clock sees the block's
 ports shifted by the mean of the design that it meets. The timing models
 carry these delays in their arcs, and the top's clock tree should treat
 ``clk`` and ``aclk`` at the block's pins as sinks with that design's mean
 latency. Sign-off's ``clock_latency_ns`` is the larger of the two means at
-SS on its own extraction: 0.310, 0.320, 0.339, 0.319 and 0.307 ns for the
+SS on its own extraction: 0.333, 0.345, 0.289, 0.364 and 0.337 ns for the
 frozen design, the ECO, ``vcr_compact``, ``vcr_fast`` and ``vcr_lp`` in run
-r26, each within 3 ps of the table.
+r27, each within 4 ps of the table.
 
 Pin order
 ---------
@@ -1934,9 +1934,9 @@ both clocks run at 10 ns and every port has 4000 ps each way, ``scan_en``
 included. Its paths to the SE pin of every scan flop and the test enable of
 every clock gate are timed there, between the last shift edge and the
 capture edge. From its pin, ``scan_en`` reaches the last of them within
-1,608 ps at SS and 787 ps at FF in every design, which leaves at least
-4,282 ps of setup against its budget (``make clock-offset`` on the layouts
-signed off in run r26).
+2,493 ps at SS and 1,197 ps at FF in every design, which leaves at least
+3,399 ps of setup against its budget (``make clock-offset`` on the layouts
+signed off in run r27).
 
 Port budgets of vcr_fast
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -279,3 +279,13 @@ without the macros.
      - 0 beyond the stock markers in each sign-off draw
      - 9,421 (frozen), 9,444 (ECO), 9,838 (derivative), 9,399 (speed grade), 9,960 (power recovery)
      - ``r26-signoff.rst``
+   * - r27
+     - bd5e56c (bench), 22e4a60 (RTL), 8a623ae and 196a81e (flow), 90a381e (sign-off)
+     - AXI4-Lite acceptance in a ``clk`` reset mended with its test, five designs laid out again, one ``make signoff`` with SIGNOFF PASS on each, without the release bars
+     - +44.4 (frozen), +34.0 (ECO), +49.5 (derivative), +14.5 (speed grade), +47.4 (power recovery)
+     - 0
+     - +7.6 (frozen), +7.6 (ECO), +10.4 (derivative), +7.0 (speed grade), +4.5 (power recovery)
+     - not read
+     - 0 beyond the stock markers in every draw
+     - 9,435 (frozen), 9,450 (ECO), 9,400 (derivative), 9,829 (speed grade), 10,457 (power recovery)
+     - ``r27-reset-ahead-signoff.rst``
