@@ -134,7 +134,8 @@ What ran
   integration notes* give.
 - ``make worst-paths`` on the frozen design's sign-off parasitics, with the
   capacitance raised 12%: setup at SS +37.7 ps (+44.4 ps without the
-  raise), hold at FF +7.5 ps (+7.6 ps).
+  raise), hold at FF +7.5 ps (+7.6 ps); the excerpt of its worst paths by
+  group is ``r27-paths-vcr.txt``.
 - drc draws on the five layouts, below.
 
 Routed layouts
@@ -296,3 +297,18 @@ Not run or short
 
 - The drc coverage above, short of release 1.4's on every layout.
 - The release bars, as above.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 1abbd2e, the commit that adds this record,
+with an empty ``HOME``, passed all 21 steps in 772 s, 12 minutes 52 s,
+against the 20 minutes aimed at, with the frozen design's worst-path
+report running beside it for most of the run:
+
+.. code-block:: text
+
+   ci: 21 passed, 0 failed, 0 not run, in 772 s
+
+An earlier run on 90a381e, at a lower priority beside the sign-off run and
+the drc draws, passed all 21 steps in 1,689 s.
